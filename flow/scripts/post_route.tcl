@@ -120,6 +120,9 @@ foreach corner $corners {
 # top's CUGR session does not allow, so the top relies on its setup margin.
 # The resizer also sized up four cells in one run, which opened 30 nets, so any change other than a swap of
 # flavour is taken back.
+# The swaps are written into a copy of the database read from the file written above: in this session the
+# extraction has dropped the router's patches, and FastRoute's incremental update takes the wires off every
+# net of a swapped cell (five swaps had left 30 nets with guides only).
 if {$incremental} {
   set routed_masters {}
   foreach inst [$block getInsts] {
@@ -128,7 +131,7 @@ if {$incremental} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -max_passes 10000 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-  set swapped 0
+  set swaps {}
   set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -138,14 +141,31 @@ if {$incremental} {
     }
     set routed [dict get $routed_masters $name]
     if {[regsub {_(L|R|SL)$} $routed {}] eq [regsub {_(L|R|SL)$} $master {}]} {
-      incr swapped
+      dict set swaps $name $master
     } else {
       $inst swapMaster [[ord::get_db] findMaster $routed]
       incr restored
     }
   }
-  puts "Flavour swaps kept: $swapped, other changes taken back: $restored"
-  global_route -end_incremental
-  write_db $::env(OUT_DB)
+  puts "Flavour swaps kept: [dict size $swaps], other changes taken back: $restored"
+  if {[dict size $swaps]} {
+    set written [odb::dbDatabase_create]
+    odb::read_db $written $::env(OUT_DB)
+    set written_block [[$written getChip] getBlock]
+    dict for {name master} $swaps {
+      [$written_block findInst $name] swapMaster [$written findMaster $master]
+    }
+    set unrouted 0
+    foreach net [$written_block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+      }
+    }
+    if {$unrouted} {
+      error "$unrouted nets have no wires after the flavour swaps"
+    }
+    odb::write_db $written $::env(OUT_DB)
+  }
 }
 source flow/scripts/tree_reports.tcl
