@@ -77,7 +77,15 @@ images: $(SLICE)/placed.odb $(SLICE)/grt.odb $(TOP)/placed.odb $(TOP)/grt.odb $(
 	$(call picture,flow/scripts/congestion_image.tcl,$(TOP)/grt.odb,runs/images/cde_top_congestion.png)
 	$(call picture,flow/scripts/layout_image.tcl,$(TOP)/final.odb,doc/images/cde_top_final.png)
 
-# Both levels to GDS, then sign-off and the project's own checks. It takes hours, so it stays out of CI.
+# Both levels of both steppings to GDS, then sign-off and the project's own checks. It takes hours, so it
+# stays out of CI.
 .PHONY: signoff
-signoff: all handoff
+signoff: all eco handoff
 	bash scripts/signoff.sh
+
+# Figure sheet of base against ECO, from the sign-off runs and checks under build/
+FIGURES_RUN ?= $(shell git describe --always --dirty)
+FIGURES_OUT ?= doc/figures.rst
+.PHONY: figures
+figures:
+	python3 scripts/figures.py --run $(FIGURES_RUN) --output $(FIGURES_OUT) $(FIGURES_FLAGS)

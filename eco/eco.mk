@@ -73,3 +73,22 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(SLICE_ECO)/final.gds
 	  ADDITIONAL_GDS=$(abspath $(SLICE_ECO)/final.gds) do-gds > $(TOP_ECO)/gds.log 2>&1 || \
 	  { tail -30 $(TOP_ECO)/gds.log; exit 1; }
 	cp $(TOP_ECO_ORFS)/6_final.gds $@
+
+# ECO top views for chip integration, each corner in its own session
+TOP_ECO_HANDOFF_VIEWS = $(TOP_ECO)/views
+TOP_ECO_VIEW_SDC = eco/cde_top_views.sdc
+.PHONY: eco-top-views
+eco-top-views: $(TOP_ECO_HANDOFF_VIEWS)/cde_top.lef \
+  $(foreach corner,slow typical fast,$(TOP_ECO_HANDOFF_VIEWS)/cde_top_$(corner).lib)
+
+$(TOP_ECO)/views.stamp: flow/scripts/block_views.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_ECO_VIEW_SDC) FORCE
+	$(stamp)
+$(TOP_ECO_HANDOFF_VIEWS)/cde_top.lef $(TOP_ECO_HANDOFF_VIEWS)/cde_top_slow.lib: $(TOP_ECO)/final.odb \
+  $(TOP_ECO)/views.stamp $(SLICE_ECO_LIBS)
+	@mkdir -p $(TOP_ECO_HANDOFF_VIEWS)
+	$(TOP_ECO_VIEWS) CORNERS=slow LIB=$(TOP_ECO_HANDOFF_VIEWS)/cde_top_slow.lib LEF=$(TOP_ECO_HANDOFF_VIEWS)/cde_top.lef \
+	  IN_DB=$< SDC=$(TOP_ECO_VIEW_SDC) $(OPENROAD) flow/scripts/block_views.tcl > $(TOP_ECO_HANDOFF_VIEWS)/slow.log 2>&1
+$(TOP_ECO_HANDOFF_VIEWS)/cde_top_%.lib: $(TOP_ECO)/final.odb $(TOP_ECO)/views.stamp $(SLICE_ECO_LIBS)
+	@mkdir -p $(TOP_ECO_HANDOFF_VIEWS)
+	$(TOP_ECO_VIEWS) CORNERS=$* LIB=$@ IN_DB=$< SDC=$(TOP_ECO_VIEW_SDC) $(OPENROAD) flow/scripts/block_views.tcl \
+	  > $(TOP_ECO_HANDOFF_VIEWS)/$*.log 2>&1

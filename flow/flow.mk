@@ -312,43 +312,57 @@ check-floorplan-fault: $(SLICE)/gplace.odb
 # Hand-off views of the top, each corner in its own session
 TOP_HANDOFF_VIEWS = $(TOP)/views
 TOP_VIEW_SDC = constraints/cde_top_views.sdc
+SLICE_LIBS = $(foreach corner,slow typical fast,$(SLICE_VIEWS)/cde_slice_$(corner).lib)
 TOP_ALL_VIEWS = BLOCK_LIBS="slow $(SLICE_VIEWS)/cde_slice_slow.lib typical $(SLICE_VIEWS)/cde_slice_typical.lib \
   fast $(SLICE_VIEWS)/cde_slice_fast.lib"
 top-views: $(TOP_HANDOFF_VIEWS)/cde_top.lef $(foreach corner,slow typical fast,$(TOP_HANDOFF_VIEWS)/cde_top_$(corner).lib)
 
 $(TOP)/views.stamp: flow/scripts/block_views.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TOP_VIEW_SDC) FORCE
 	$(stamp)
-$(TOP_HANDOFF_VIEWS)/cde_top.lef $(TOP_HANDOFF_VIEWS)/cde_top_slow.lib: $(TOP)/final.odb $(TOP)/views.stamp
+$(TOP_HANDOFF_VIEWS)/cde_top.lef $(TOP_HANDOFF_VIEWS)/cde_top_slow.lib: $(TOP)/final.odb $(TOP)/views.stamp $(SLICE_LIBS)
 	@mkdir -p $(TOP_HANDOFF_VIEWS)
 	$(TOP_ALL_VIEWS) CORNERS=slow LIB=$(TOP_HANDOFF_VIEWS)/cde_top_slow.lib LEF=$(TOP_HANDOFF_VIEWS)/cde_top.lef \
 	  IN_DB=$< SDC=$(TOP_VIEW_SDC) $(OPENROAD) flow/scripts/block_views.tcl > $(TOP_HANDOFF_VIEWS)/slow.log 2>&1
-$(TOP_HANDOFF_VIEWS)/cde_top_%.lib: $(TOP)/final.odb $(TOP)/views.stamp
+$(TOP_HANDOFF_VIEWS)/cde_top_%.lib: $(TOP)/final.odb $(TOP)/views.stamp $(SLICE_LIBS)
 	@mkdir -p $(TOP_HANDOFF_VIEWS)
 	$(TOP_ALL_VIEWS) CORNERS=$* LIB=$@ IN_DB=$< SDC=$(TOP_VIEW_SDC) $(OPENROAD) flow/scripts/block_views.tcl \
 	  > $(TOP_HANDOFF_VIEWS)/$*.log 2>&1
 
-# Hand-off set: GDS, abstract, Liberty for each corner, netlist, SPEF and SDC of both levels
+# Netlists with taps and fillers, for chip-level LVS. The final stage writes only the logical netlist, and
+# adding this to it would rerun that stage and everything built on it, so it is written from the stored database.
+$(SLICE)/final_physical.v $(TOP)/final_physical.v: %/final_physical.v: %/final.odb
+	IN_DB=$< NETLIST=$@ $(OPENROAD) flow/scripts/physical_netlist.tcl > $*/physical_netlist.log 2>&1 || \
+	  { tail -30 $*/physical_netlist.log; exit 1; }
+
+# Hand-off set of one level: $(1) folder, $(2) level, $(3) build folder, $(4) views folder, $(5) constraints
+# folder, $(6) more settings
+# The kit has one extraction corner, so the three SPEF files hold the same extraction. The ECO adds no flop and
+# keeps every chain, so both steppings take the chain list of the base.
+define handoff_level
+	mkdir -p $(1)
+	cp $(3)/final.gds $(1)/$(2).gds
+	cp $(3)/final.v $(1)/$(2).v
+	cp $(3)/final_physical.v $(1)/$(2)_physical.v
+	cp $(patsubst %_eco,%,$(3))/scan_chains.txt $(1)/$(2)_scan_chains.txt
+	cp $(4)/$(2).lef $(1)/$(2).lef
+	for corner in slow typical fast; do \
+	  cp $(4)/$(2)_$$corner.lib $(1)/$(2)_$$corner.lib && cp $(3)/final.spef $(1)/$(2)_$$corner.spef || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(6) CORNERS=slow SPEF=$(3)/final.spef MODE_SDC=$(5)/$(2)_$$mode.sdc SDC_OUT=$(1)/$(2)_$$mode.sdc \
+	    IN_DB=$(3)/final.odb SDC=$(5)/$(2).sdc $(OPENROAD) flow/scripts/write_sdc.tcl > $(3)/handoff_$$mode.log 2>&1 || \
+	    { tail -30 $(3)/handoff_$$mode.log; exit 1; }; \
+	done
+endef
+
+# Hand-off set of both steppings: GDS, abstract, Liberty and SPEF for each corner, netlists and SDC by mode
 HANDOFF = build/handoff
 .PHONY: handoff
-handoff: slice-final slice-views top-final top-views
+handoff: slice-final slice-views top-final top-views eco-slice eco-slice-views eco-top eco-top-views \
+  $(SLICE)/final_physical.v $(TOP)/final_physical.v
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/cde_slice $(HANDOFF)/cde_top
-	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(HANDOFF)/cde_slice/
-	cp $(SLICE_VIEWS)/cde_slice.lef $(SLICE_VIEWS)/cde_slice_*.lib $(HANDOFF)/cde_slice/
-	for mode in func shift; do \
-	  CORNERS=slow SPEF=$(SLICE)/final.spef MODE_SDC=constraints/cde_slice_$$mode.sdc \
-	    SDC_OUT=$(HANDOFF)/cde_slice/cde_slice_$$mode.sdc IN_DB=$(SLICE)/final.odb SDC=$(SLICE_SDC) \
-	    $(OPENROAD) flow/scripts/write_sdc.tcl > $(HANDOFF)/cde_slice_$$mode.log 2>&1 || exit 1; \
-	done
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/cde_top/
-	cp $(TOP_HANDOFF_VIEWS)/cde_top.lef $(TOP_HANDOFF_VIEWS)/cde_top_*.lib $(HANDOFF)/cde_top/
-	for mode in func shift; do \
-	  $(TOP_ALL_VIEWS) CORNERS=slow SPEF=$(TOP)/final.spef MODE_SDC=constraints/cde_top_$$mode.sdc \
-	    SDC_OUT=$(HANDOFF)/cde_top/cde_top_$$mode.sdc IN_DB=$(TOP)/final.odb SDC=$(TOP_SDC) \
-	    $(OPENROAD) flow/scripts/write_sdc.tcl > $(HANDOFF)/cde_top_$$mode.log 2>&1 || exit 1; \
-	done
-	cd $(HANDOFF) && for level in cde_slice cde_top; do \
-	  for stage in gds v spef; do mv $$level/final.$$stage $$level/$$level.$$stage; done; \
-	done
-	rm $(HANDOFF)/*.log
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	$(call handoff_level,$(HANDOFF)/base/cde_slice,cde_slice,$(SLICE),$(SLICE_VIEWS),constraints)
+	$(call handoff_level,$(HANDOFF)/base/cde_top,cde_top,$(TOP),$(TOP_HANDOFF_VIEWS),constraints,$(TOP_ALL_VIEWS))
+	$(call handoff_level,$(HANDOFF)/eco/cde_slice,cde_slice,$(SLICE_ECO),$(SLICE_ECO_VIEWS),eco)
+	$(call handoff_level,$(HANDOFF)/eco/cde_top,cde_top,$(TOP_ECO),$(TOP_ECO_HANDOFF_VIEWS),eco,$(TOP_ECO_VIEWS))
+	cd $(HANDOFF) && sha256sum */*/* > SHA256SUMS

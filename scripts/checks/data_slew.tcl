@@ -1,11 +1,25 @@
-# Slew on data pins between 90 and 120 ps
+# Slew on data pins over 90 ps and over the SDC's limit
 
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] clock_network.tcl]
 
+# Limit as the timer holds it
+set written $::env(REPORT).sdc
+write_sdc $written
+set file [open $written]
+set limit ""
+foreach line [split [read $file] "\n"] {
+  regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> limit
+}
+close $file
+if {$limit eq ""} {
+  fail "$label: the SDC sets no data slew limit"
+  finish
+}
+
 # Every pin off the clock networks
-# Repair aims data nets at 90 ps while the SDC keeps 120 ps, so the pins between the two are reported for the
-# tighter limit of stepping B. The SDC's own 120 ps limit is left to sign-off.
+# Repair aims data nets at 90 ps, the limit of stepping B, while the base SDC keeps 120 ps, so every pin over
+# 90 ps is reported with its net at both steppings. The SDC's own limit is left to sign-off.
 set network [clock_network]
 set slews {}
 set unread {}
@@ -31,26 +45,27 @@ foreach item $unread {
   fail "$label: no slew at $item"
 }
 
-set band_pins 0
-set band_nets {}
+set tight_pins 0
+set tight_nets {}
 set over 0
 foreach item $slews {
   lassign $item name slew pin
-  if {$slew > 120.0} {
+  if {$slew > $limit} {
     incr over
-  } elseif {$slew > 90.0} {
-    incr band_pins
+  }
+  if {$slew > 90.0} {
+    incr tight_pins
     # A top-level port has no net of its own in get_nets -of_objects, but its net shares its name.
     if {[catch {get_nets -quiet -of_objects $pin} nets]} {
       set nets [get_nets -quiet [get_full_name $pin]]
     }
     foreach net $nets {
-      dict set band_nets [get_full_name $net] 1
+      dict set tight_nets [get_full_name $net] 1
     }
   }
 }
-note [format "%s: %d data pins read, %d pins on %d nets between 90 and 120 ps, %d pins over the SDC's 120 ps" \
-  $label [llength $slews] $band_pins [dict size $band_nets] $over]
+note [format "%s: %d data pins read, %d pins on %d nets over 90 ps, %d pins over the SDC's %.0f ps" \
+  $label [llength $slews] $tight_pins [dict size $tight_nets] $over $limit]
 
 # Worst pins
 foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {

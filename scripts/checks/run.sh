@@ -1,5 +1,5 @@
 #!/bin/bash
-# Project checks on a level's final layout: scripts/checks/run.sh cde_slice|cde_top [CHECK...]
+# Project checks on a final layout: scripts/checks/run.sh cde_slice|cde_top|cde_slice_eco|cde_top_eco [CHECK...]
 
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -7,10 +7,10 @@ cd "$here/../.."
 
 level=${1:-}
 case $level in
-  cde_slice) checks=(slvt_share outline scan_ports hold_buffers sram_lead data_slew clock_slew) ;;
-  cde_top) checks=(slvt_share outline channels scan_ports hold_buffers data_slew clock_slew) ;;
+  cde_slice | cde_slice_eco) checks=(slvt_share outline scan_ports hold_buffers sram_lead data_slew clock_slew) ;;
+  cde_top | cde_top_eco) checks=(slvt_share outline channels scan_ports hold_buffers data_slew clock_slew) ;;
   *)
-    echo "usage: $0 cde_slice|cde_top [CHECK...]" >&2
+    echo "usage: $0 cde_slice|cde_top|cde_slice_eco|cde_top_eco [CHECK...]" >&2
     exit 2
     ;;
 esac
@@ -19,12 +19,24 @@ if [ $# -gt 0 ]; then
   checks=("$@")
 fi
 
+# Stepping B databases are timed with the ECO's constraints and the ECO slice's views. Their outline is the base's.
+design=${level%_eco}
+constraints=constraints
+slice_views=build/cde_slice/views
+if [ "$design" != "$level" ]; then
+  constraints=eco
+  slice_views=build/cde_slice_eco/views
+fi
+
 export IN_DB=${IN_DB:-build/$level/final.odb}
 export SPEF=${SPEF:-build/$level/final.spef}
 export THREADS=1
-if [ "$level" = cde_top ]; then
-  views=build/cde_slice/views
-  export BLOCK_LIBS="slow $views/cde_slice_slow.lib typical $views/cde_slice_typical.lib fast $views/cde_slice_fast.lib"
+if [ "$design" = cde_top ]; then
+  libs=()
+  for corner in slow typical fast; do
+    libs+=("$corner" "$slice_views/cde_slice_$corner.lib")
+  done
+  export BLOCK_LIBS="${libs[*]}"
 fi
 out=${CHECK_OUT:-build/checks/$level}
 corners=${CHECK_CORNERS:-slow typical fast}
@@ -60,7 +72,7 @@ for check in "${checks[@]}"; do
     # The floorplan sizes the slice on the netlist with scan flops, before placement adds buffers, and the
     # outline never changes after it.
     outline)
-      session "$check" "$check" IN_DB="${OUTLINE_DB:-build/$level/scan.odb}"
+      session "$check" "$check" IN_DB="${OUTLINE_DB:-build/$design/scan.odb}"
       parts=("$check")
       ;;
 
@@ -80,7 +92,7 @@ for check in "${checks[@]}"; do
       for ((index = 0; index < ${#parts[@]}; index += 2)); do
         for part in "${parts[@]:index:2}"; do
           IFS=. read -r _ corner mode <<< "$part"
-          session "$check" "$part" CORNERS="$corner" MODE="$mode" SDC="constraints/${level}_$mode.sdc" &
+          session "$check" "$part" CORNERS="$corner" MODE="$mode" SDC="$constraints/${design}_$mode.sdc" &
         done
         wait
       done

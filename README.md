@@ -101,8 +101,9 @@ protocol models also need `rumur`, which `make model` installs from the Debian a
 | `make all` | both levels from synthesis to GDS, the slice first and the top on the slice's views |
 | `make slice-place`, `make top-place` | synthesis through detailed placement of each level |
 | `make slice-final`, `make top-final` | clock tree, routing, fill and GDS of each level |
-| `make handoff` | GDS, abstract, Liberty for each corner, netlist, SPEF and constraints of both levels in `build/handoff/` |
-| `make signoff` | `make all` and `make handoff`, then `signoff run` on both levels and the project's own checks (`scripts/signoff.sh`), for hours |
+| `make handoff` | GDS, abstract, Liberty and SPEF for each corner, netlists with and without physical cells, and constraints of each mode, for both levels of both steppings in `build/handoff/` |
+| `make signoff` | `make all`, `make eco` and `make handoff`, then `signoff run` on the four configurations, the project's own checks and the figure sheet (`scripts/signoff.sh`), for hours |
+| `make figures` | `doc/figures.rst`, base against ECO at each level, from the sign-off runs and checks under `build/` (`scripts/figures.py`) |
 | `make checks-slice`, `make checks-top`, `make check-faults` | the project's own checks on the final layouts, and each on a bad input |
 | `make flat-timing` | setup and hold across the hierarchy, every corner and mode |
 | `make four-state` | the four-state reset simulation in Icarus |
