@@ -352,8 +352,9 @@ in a k-induction proof of the tracker's request vector, outside the project's be
      - The tracker moves whenever another channel has a pickable instrument after the edge, whether
        or not its own channel gains one. The model follows the same rule.
      - the reviewer's full-design simulation (with the fix, Z's beat in cycle 250) and model run
-       (worst wait 18 edges, against 376); no bench case yet
-     - fixed; bench case open
+       (worst wait 18 edges, against 376); the steady-stream case of ``+test=latency``, whose bound
+       of 22 cycles the tracker before the fix broke in 5 of 6 slices
+     - fixed
    * - T2
      - The latency count could be read inclusively. In the reviewer's simulation an update accepted
        in cycle 147 is first valid on ``eg_data`` in cycle 163. Counting the accepting cycle as the

@@ -100,9 +100,23 @@ IR drop                                  0.86%               0.85%
 ======================================== =================== ===================
 
 The 30 open nets, all in the tracker near (113 to 120, 66 to 73) um, have guides and no wires in
-``repaired.odb``, and the detailed router reported 0 violations. So the reroute, run in the same session
-as the repair and the incremental global route, neither routed them nor saw the corner-spacing errors that
-the sign-off rule check finds. The base flow routes in a session of its own from the global route's
-database, and routed the same slice clean. The next attempt does the same: the repair stage writes its
-database with new guides, and a separate detailed route follows. The timing figures above rest on 30 nets
-without parasitics and are not a sign-off result until they are routed.
+``repaired.odb``, and the detailed router reported 0 violations.
+
+Cause
+-----
+
+Reading ``repaired.odb`` against ``route.odb`` showed that the 30 nets are those of the cells that the last
+setup repair swapped to another flavour: four OA211x2 and one OR4x1 that kept SLVT, and one OA211x2 that ends with its old
+flavour, which we read as a swap that the resizer undid itself. The swaps ran
+with FastRoute's incremental mode open, and its update at the end took the wires off every net of a swapped
+cell. The stage then wrote the database a second time, after the extraction, and the extraction had dropped
+the router's patches from the session, which matches the V1 enclosure and corner-spacing markers.
+
+Fix
+---
+
+The stage keeps the database written straight after the detailed route, before the extraction. The
+flavour swaps are chosen in the session as before, and are then written into a copy of the database read back
+from that file, which has neither the extraction's changes nor FastRoute's callbacks. The copy is checked for
+nets without wires before it is written, and the stage fails if it finds one. A test in a scratch session
+swapped a cell in such a copy of ``route.odb`` and left every net routed.

@@ -13,6 +13,8 @@ module cde_tb;
   localparam int CLEAR_CYCLES = 128;
   localparam int LATENCY_LIMIT = 16;
   localparam int LONE_GAP_CYCLES = 16;
+  localparam int STREAM_CYCLES = 240;
+  localparam int STREAM_LIMIT = LATENCY_LIMIT + 6;
 
   logic                   core_clk = 1'b0;
   logic                   ts_clk = 1'b0;
@@ -676,6 +678,189 @@ module cde_tb;
     if (sb.latency_max > LATENCY_LIMIT)
       sb.fail($sformatf("latency %0d cycles, limit %0d", sb.latency_max, LATENCY_LIMIT));
     check_state();
+
+    channel_sweep();
+    busy_channels();
+    steady_stream();
+  endtask
+
+  // Bytes of a restart message, which carries every nonzero field against a zero base
+  function automatic int restart_length(record_t record);
+    int length;
+    logic [31:0] value;
+
+    length = 2;
+    for (int field = 0; field < 8; field++) begin
+      value = get_field(record, field);
+      if (value == 0) continue;
+      if (field_width(field) == 8) length++;
+      else length += stop_bit_length(zigzag(value, field_width(field)));
+    end
+    return length;
+  endfunction
+
+  // Every local index of every slice visits the four channels in turn, one move per slice in each
+  // round, so the tracker must find the one instrument on the new channel. A move is published like
+  // an update accepted with the write: the write takes effect at edge 2, the scan takes the
+  // instrument at edge 3 and the pick comes at edge 4, so its restart is valid after 16 cycles. The
+  // slices close their packets on consecutive edges and egress takes one beat per cycle, so every
+  // second beat of an earlier slice's packet in the round delays the later slices by a cycle.
+  task automatic channel_sweep();
+    int instrument;
+    int channel[SLICES];
+    int count[SLICES];
+    int limit[SLICES];
+    int queued;
+    int delay;
+    int worst;
+
+    worst = 0;
+    for (int row = 0; row < 128; row++)
+      for (int step = 1; step <= CHANNELS; step++) begin
+        queued = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          instrument = row * SLICES + s;
+          count[s] = sb.message_count[instrument];
+          channel[s] = (sb.channel_map[instrument] + 1) % CHANNELS;
+          limit[s] = LATENCY_LIMIT + queued;
+          queued += (16 + restart_length(sb.current[instrument]) + 31) / 32 - 1;
+          send(write_beat(instrument, channel[s]));
+        end
+        for (int s = 0; s < SLICES; s++) begin
+          instrument = row * SLICES + s;
+          wait_message(instrument, count[s] + 1);
+          delay = int'(sb.last_message_edge[instrument] - sb.map_write_edge[instrument]) + 1;
+          if (delay > worst) worst = delay;
+          if (delay > limit[s])
+            sb.fail($sformatf("instrument %0d published %0d cycles after its move to channel %0d, limit %0d",
+                              instrument, delay, channel[s], limit[s]));
+        end
+      end
+    $display("FIGURE move_publish_cycles %0d", worst);
+    check_state();
+  endtask
+
+  // One instrument of each slice changes right after six of the same slice on the other three
+  // channels, and the tracker may publish all six first. The seven updates read the book on
+  // consecutive edges up to the last one's merge, so no pick waits for the port after that. Each of
+  // the six costs the last instrument its pick edge and up to one more edge for credit, because six
+  // picks take twelve beats against the eight of the buffer, and a pick's beats come back only at its
+  // packer and its pop, six and eight edges after it. That is two cycles each past the 16 of a lone
+  // update.
+  task automatic busy_channels();
+    int busy[SLICES][8];
+    int target[SLICES][CHANNELS];
+    int count[SLICES];
+    int delay;
+    int worst;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        busy[s][k] = (112 + k) * SLICES + s;
+        send(write_beat(busy[s][k], k % CHANNELS));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        target[s][c] = (120 + c) * SLICES + s;
+        send(write_beat(target[s][c], c));
+      end
+    end
+    quiesce();
+
+    worst = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < 8; k++)
+          if (k % CHANNELS != c) send(flag_change(busy[s][k]));
+        count[s] = sb.message_count[target[s][c]];
+        send(flag_change(target[s][c]));
+        wait_message(target[s][c], count[s] + 1);
+        delay = int'(sb.last_message_edge[target[s][c]] - sb.last_update_edge[target[s][c]]) + 1;
+        if (delay > worst) worst = delay;
+        if (delay > LATENCY_LIMIT + 2 * 6)
+          sb.fail($sformatf("slice %0d: instrument %0d on channel %0d published %0d cycles after its update, others busy",
+                            s, target[s][c], c, delay));
+        quiesce();
+      end
+    $display("FIGURE busy_publish_cycles %0d", worst);
+    check_state();
+  endtask
+
+  // X and Y of one slice are updated every 4 cycles, 2 cycles apart, on the stream channel, and Z of
+  // the same slice on another channel every 32 cycles, in a phase of the stream that moves by a cycle
+  // from slice to slice. On each edge on which the stream channel has nothing to pick, X or Y becomes
+  // pickable there, and the tracker must still leave the channel for Z.
+  //
+  // Z's beat may trail the 16 cycles of a lone update by six. The tracker may first pick X and Y once
+  // each, because either is busy for three edges after its pick and updated only every four cycles
+  // (2). The stream picks every other edge and each pick holds its two beats of credit until its
+  // packer and its pop, so each of those picks and Z's own may wait an edge for credit (3). Z's
+  // publish read may wait an edge for a cycle without an update (1).
+  task automatic steady_stream();
+    int x;
+    int y;
+    int z;
+    int stream_channel;
+    int z_channel;
+    int count;
+    int delay;
+    int worst;
+    int late;
+    int offsets[$];
+    longint written;
+
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      x = 100 * SLICES + s;
+      y = 101 * SLICES + s;
+      z = 102 * SLICES + s;
+      stream_channel = s % CHANNELS;
+      z_channel = (stream_channel + 1 + s / 2) % CHANNELS;
+      send(write_beat(x, stream_channel));
+      send(write_beat(y, stream_channel));
+      send(write_beat(z, z_channel));
+      quiesce();
+
+      // Z takes the slot of an X or a Y update where their offsets meet
+      offsets.delete();
+      for (int k = 0; k < 6; k++) offsets.push_back(40 + s + 32 * k);
+      count = sb.message_count[z];
+      first_accept_edge = -1;
+      for (int t = 0; t < STREAM_CYCLES; t++) begin
+        bit z_slot;
+        z_slot = 1'b0;
+        foreach (offsets[k]) if (t == offsets[k]) z_slot = 1'b1;
+        if (z_slot) send(update_beat(z, 1'b1, 4'h1, sb.current[z].ask_price + 32'(t + 1), 0, 0, 0));
+        else if (t % 4 == 0) send(update_beat(x, 1'b0, 4'h1, sb.current[x].bid_price + 32'(t + 1), 0, 0, 0));
+        else if (t % 4 == 2) send(update_beat(y, 1'b0, 4'h1, sb.current[y].bid_price + 32'(t + 1), 0, 0, 0));
+        else idle(1);
+      end
+      while (first_accept_edge < 0) @(posedge core_clk);
+      written = first_accept_edge;
+
+      late = -1;
+      foreach (offsets[k]) begin
+        while (cycle < written + offsets[k] + STREAM_LIMIT) @(posedge core_clk);
+        if (sb.message_count[z] < count + k + 1) begin
+          late = k;
+          break;
+        end
+        delay = int'(sb.last_message_edge[z] - (written + offsets[k])) + 1;
+        if (delay > worst) worst = delay;
+        if (delay > STREAM_LIMIT)
+          sb.fail($sformatf("slice %0d: update %0d of instrument %0d on channel %0d published after %0d cycles, with a stream on channel %0d",
+                            s, k, z, z_channel, delay, stream_channel));
+      end
+      quiesce();
+
+      if (late >= 0) begin
+        delay = int'(sb.last_message_edge[z] - (written + offsets[late])) + 1;
+        if (delay > worst) worst = delay;
+        sb.fail($sformatf("slice %0d: update %0d of instrument %0d on channel %0d published after %0d cycles, with a stream on channel %0d",
+                          s, late, z, z_channel, delay, stream_channel));
+      end
+    end
+    $display("FIGURE stream_publish_cycles %0d", worst);
+    check_state();
   endtask
 
   // Drain window after a stall
@@ -807,6 +992,7 @@ module cde_tb;
     join
     for (int c = 1; c < CHANNELS; c++) send(write_beat(ADDRESS_INTERVAL + c, 0));
     check_state();
+    same_channel_writes();
 
     // Channel change with restart
     instrument = 77 * SLICES + 4;
@@ -882,6 +1068,26 @@ module cde_tb;
 
     // Every instrument on one scan
     interval_sweep();
+  endtask
+
+  // A map write of the channel that an instrument already has changes nothing. Every instrument of
+  // every slice is rewritten with its channel, in the map that the random writes left, and no slice
+  // may publish.
+  task automatic same_channel_writes();
+    int messages[SLICES];
+    int packets;
+
+    packets = sb.packets_total;
+    for (int s = 0; s < SLICES; s++) messages[s] = sb.slice_messages[s];
+    for (int i = 0; i < INSTRUMENTS; i++) send(write_beat(i, sb.channel_map[i]));
+    quiesce();
+    for (int s = 0; s < SLICES; s++)
+      if (sb.slice_messages[s] != messages[s])
+        sb.fail($sformatf("slice %0d published %0d messages after its instruments were given their own channels",
+                          s, sb.slice_messages[s] - messages[s]));
+    if (sb.packets_total != packets)
+      sb.fail($sformatf("%0d data packets after every instrument was given its own channel", sb.packets_total - packets));
+    check_state();
   endtask
 
   // All instruments are moved to channel 3 and changed before its first tick. Each must wait for the
@@ -1247,47 +1453,76 @@ module cde_tb;
     check_state();
   endtask
 
-  // A pick made while another instrument of its channel is pickable leaves its packet open. A map
-  // write that takes the other one away on that edge leaves the tracker with nothing to pick, and it
-  // must close the packet with a close token. The tracker starts on channel 0, so it moves to
-  // channel 1 and picks local index 2 while index 3 is pickable. The write offset is swept so that
-  // one attempt in every slice lands on the pick edge.
+  // Two instruments of one slice are changed before the same tick of channel 1, so the first is
+  // picked without last while the second can still be picked. The second is moved to channel 3, whose
+  // long interval parks it, by a write that lands on the edge of that pick. The tracker then finds
+  // nothing on channel 1 and must close the packet with a close token. Each slice takes its own tick.
   task automatic close_token();
-    int first;
-    int second;
-    int delay;
+    int spacing;
+    int first[SLICES];
+    int second[SLICES];
+    int count[SLICES];
+    int restarts[SLICES];
+    logic [127:0] beats[int];
+    longint written;
+    longint tick;
+    int last;
 
+    spacing = 40;
     for (int s = 0; s < SLICES; s++) begin
-      send(write_beat(SLICES + s, 0));
-      send(write_beat(2 * SLICES + s, 1));
-      send(write_beat(3 * SLICES + s, 1));
+      first[s] = 2 * SLICES + s;
+      second[s] = 3 * SLICES + s;
+      send(write_beat(first[s], 1));
+      send(write_beat(second[s], 1));
     end
     quiesce();
 
-    for (int offset = 1; offset <= 5; offset++) begin
-      for (int s = 0; s < SLICES; s++) send(flag_change(SLICES + s));
-      idle(30);
-      for (int s = 0; s < SLICES; s++) begin
-        first = 2 * SLICES + s;
-        second = 3 * SLICES + s;
-        send(flag_change(first));
-        send(flag_change(second));
-        idle(offset - 1);
-        send(write_beat(second, 2));
-      end
-      wait_ingress();
-      cycles(40);
-
-      for (int s = 0; s < SLICES; s++) begin
-        first = 2 * SLICES + s;
-        delay = int'(sb.last_message_edge[first] - sb.last_update_edge[first]);
-        if (delay < 0 || delay > LATENCY_LIMIT + 2)
-          sb.fail($sformatf("slice %0d: packet of instrument %0d left %0d cycles after its update, offset %0d",
-                            s, first, delay, offset));
-      end
-      for (int s = 0; s < SLICES; s++) send(write_beat(3 * SLICES + s, 1));
-      quiesce();
+    // Beats by their offset from the interval write. A write accepted at edge w reaches the tracker at
+    // w + 2, the tick of channel 1 latches both instruments at t and the first is picked at t + 1.
+    beats[0] = write_beat(ADDRESS_INTERVAL + 1, spacing);
+    beats[1] = write_beat(ADDRESS_INTERVAL + 3, 20000);
+    for (int s = 0; s < SLICES; s++) begin
+      tick = 3 + spacing * (s + 1);
+      beats[int'(tick) - 20] = flag_change(first[s]);
+      beats[int'(tick) - 19] = flag_change(second[s]);
+      beats[int'(tick) - 1] = write_beat(second[s], 3);
+      count[s] = sb.message_count[first[s]];
+      restarts[s] = sb.restart_count[second[s]];
     end
+    last = 3 + spacing * SLICES + 30;
+    beats[last] = write_beat(ADDRESS_INTERVAL + 1, 0);
+    beats[last + 1] = write_beat(ADDRESS_INTERVAL + 3, 0);
+
+    first_accept_edge = -1;
+    for (int k = 0; k <= last + 1; k++)
+      if (beats.exists(k)) send(beats[k]);
+      else idle(1);
+    while (first_accept_edge < 0) @(posedge core_clk);
+    written = first_accept_edge;
+
+    // Packet valid 12 edges after the tick when closed by a last message, one more by a close token
+    sb.close_tokens = 0;
+    for (int s = 0; s < SLICES; s++) sb.expect_close(first[s], written + 3 + spacing * (s + 1) + 13);
+    quiesce();
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (sb.message_count[first[s]] != count[s] + 1)
+        sb.fail($sformatf("slice %0d: instrument %0d published %0d times for one change", s, first[s],
+                          sb.message_count[first[s]] - count[s]));
+      if (sb.close_expected.exists(first[s]))
+        sb.fail($sformatf("slice %0d: no packet of instrument %0d", s, first[s]));
+      if (sb.book[1][first[s]] != sb.current[first[s]])
+        sb.fail($sformatf("slice %0d: channel 1 book of instrument %0d wrong after the close", s, first[s]));
+      if (sb.restart_count[second[s]] != restarts[s] + 1 || sb.last_message_channel[second[s]] != 3)
+        sb.fail($sformatf("slice %0d: moved instrument %0d gave %0d restarts, last on channel %0d", s,
+                          second[s], sb.restart_count[second[s]] - restarts[s], sb.last_message_channel[second[s]]));
+    end
+    $display("FIGURE close_tokens %0d", sb.close_tokens);
+    if (sb.close_tokens != SLICES)
+      sb.fail($sformatf("close token seen in %0d of %0d slices", sb.close_tokens, SLICES));
+    sb.close_expected.delete();
+
+    for (int s = 0; s < SLICES; s++) send(write_beat(second[s], 1));
     check_state();
   endtask
 

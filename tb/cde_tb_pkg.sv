@@ -170,6 +170,9 @@ package cde_tb_pkg;
     // element of a queue array of any other size to a shared temporary, which loses entries.
     record_t     history[1024][$];
     logic [1:0]  channel_map[INSTRUMENTS];
+    // Channels an instrument has had since its last message, oldest first
+    logic [1:0]  channel_trail[1024][$];
+    longint      map_write_edge[INSTRUMENTS];
     logic [15:0] interval[CHANNELS];
     longint      last_update_edge[INSTRUMENTS];
     int unsigned slice_updates[SLICES];
@@ -222,6 +225,8 @@ package cde_tb_pkg;
     int          watch_instrument;
     longint      watch_edges[$];
     int          slice_channel[SLICES];
+    longint      close_expected[int];
+    int          close_tokens;
     bit          measure_latency;
     int          latency_max;
     int          latency_samples;
@@ -251,6 +256,7 @@ package cde_tb_pkg;
       capture = 0;
       log_order = 0;
       watch_instrument = -1;
+      close_tokens = 0;
       tod_age_limit = 0;
       ts_now = 0;
       forbidden_low.delete();
@@ -284,6 +290,9 @@ package cde_tb_pkg;
         history[i].delete();
         history[i].push_back('0);
         channel_map[i] = 2'd0;
+        channel_trail[i].delete();
+        channel_trail[i].push_back(2'd0);
+        map_write_edge[i] = 0;
         last_update_edge[i] = 0;
         message_count[i] = 0;
         last_message_edge[i] = 0;
@@ -318,6 +327,7 @@ package cde_tb_pkg;
       tod_floor = -1;
       tod_floor_edge = 0;
       watch_edges.delete();
+      close_expected.delete();
     endfunction
 
     // Ingress monitor
@@ -362,9 +372,11 @@ package cde_tb_pkg;
           end
         end
         2'd1: begin
-          if (address < INSTRUMENTS)
+          if (address < INSTRUMENTS) begin
+            if (beat[1:0] != channel_map[address]) channel_trail[address].push_back(beat[1:0]);
             channel_map[address] = beat[1:0];
-          else if (address >= ADDRESS_INTERVAL && address < ADDRESS_INTERVAL + CHANNELS)
+            map_write_edge[address] = edge_number;
+          end else if (address >= ADDRESS_INTERVAL && address < ADDRESS_INTERVAL + CHANNELS)
             interval[address - ADDRESS_INTERVAL] = beat[15:0];
         end
         2'd2: expect_read(address, int'(beat[113:112]), edge_number);
@@ -699,6 +711,8 @@ package cde_tb_pkg;
       end
       if (mask == 0 && !restart)
         fail($sformatf("instrument %0d: empty message without restart", instrument));
+      check_channel(instrument, restart);
+      if (close_expected.exists(instrument)) check_close(instrument, start, position);
 
       book[packet_channel][instrument] = next;
       slice_messages[slice]++;
@@ -724,6 +738,48 @@ package cde_tb_pkg;
       else
         repeat (found) void'(history[instrument].pop_front());
       return 1;
+    endfunction
+
+    // A message leaves on the channel that its instrument had at the pick. That is its channel now or
+    // one that it has left since its previous message, and a message on a channel it has moved to
+    // since then must carry the restart bit.
+    function void check_channel(int instrument, bit restart);
+      int moves;
+      string text;
+
+      moves = -1;
+      for (int k = 0; k < channel_trail[instrument].size() && moves < 0; k++)
+        if (channel_trail[instrument][k] == packet_channel) moves = k;
+      if (moves < 0) begin
+        text = "";
+        for (int k = 0; k < channel_trail[instrument].size(); k++)
+          text = {text, $sformatf(" %0d", channel_trail[instrument][k])};
+        fail($sformatf("instrument %0d: message on channel %0d, its channels since the last message are%s",
+                       instrument, packet_channel, text));
+        return;
+      end
+      if (moves > 0 && !restart)
+        fail($sformatf("instrument %0d: first message on channel %0d after a channel change has no restart",
+                       instrument, packet_channel));
+      repeat (moves) void'(channel_trail[instrument].pop_front());
+    endfunction
+
+    // Expected close token: the message was picked while another instrument of its channel was
+    // pickable, so only a close token ends its packet, one cycle after a last message would.
+    function void expect_close(int instrument, longint valid_edge);
+      close_expected[instrument] = valid_edge;
+    endfunction
+
+    function void check_close(int instrument, int start, int position);
+      if (start != 16 || position != packet_length)
+        fail($sformatf("instrument %0d: not alone in its packet (bytes %0d to %0d of %0d)",
+                       instrument, start, position, packet_length));
+      else if (beat_edge[0] != close_expected[instrument])
+        fail($sformatf("instrument %0d: packet valid at edge %0d, a close token gives edge %0d",
+                       instrument, beat_edge[0], close_expected[instrument]));
+      else
+        close_tokens++;
+      close_expected.delete(instrument);
     endfunction
 
     // Latency of a lone update. The edge that accepts the update counts as its first cycle, so a

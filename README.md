@@ -45,8 +45,8 @@ with a 10% derate, so every figure that includes it is an estimate.
 | Egress drain with packets waiting | 100% of cycles | 100% | bench `+test=drain` (`bench_drain_beat_pct`) |
 | Ingress to egress latency | 16 cycles, counting one cycle for each register stage | 16, with or without a channel move, every slice and channel | bench `+test=latency` (`bench_latency_cycles`) |
 | Bench runs | all pass | 16 of 16 | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | `make function` |
-| RTL coverage | 90% of lines and branches | 99.76% and 99.70% (the tracker's close branch is not reached) | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | `make function` |
+| RTL coverage | 90% of lines and branches | 100% and 100% | `make function` |
 | No control output unknown after reset | none | none, each reset alone and both | `tests/four_state/run.sh` |
 | Slice setup at SS, routed | WNS at least 0 | +10.0 ps, but 30 nets are left unrouted (see routing), so they carry no parasitics | slice build `ecb0a1b`, sign-off run |
 | Slice hold at SS / TT / FF, routed | WNS at least 0 | +10.0 / +6.7 / +3.3 ps | slice build `ecb0a1b`, sign-off run |
@@ -138,8 +138,12 @@ What is not met stands in `signoff/pending` with its figure.
   about 19 GB and must not run beside another one.
 - The tracker change for A1 is in the RTL but not yet in a layout. It leaves 21 um2 of headroom under
   the area that the 166.32 x 83.16 um outline holds at 48%.
-- The tracker's close branch is not reached by the bench since the A1 change, and two mutants in the new
-  tracker logic and one in the close survive. The reviewer's starvation case (T1) has no bench case yet.
+- One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
+  one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
+  bench case can reach it, and the RTL is left as it is.
+- The steady-stream bench case bounds another channel's wait only while the streaming channel sometimes
+  has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
+  stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
 - The steering broadcast from the ingress register into slice 0 misses setup by 76.4 ps on the routed
   top of `d6796e5` (94.3 ps in flat timing). The repair stage reached +20.9 ps on it before routing again.
 - The east slices are clocked up to 190 ps after the top's register mean with the new tree (up to
