@@ -136,9 +136,17 @@ $(SLICE)/repaired.stamp: flow/scripts/post_route.tcl $(TREE_REPORTS) $(STAGE_SCR
 $(SLICE)/repaired.odb: $(SLICE)/route.odb $(SLICE)/repaired.stamp
 	$(call stage,flow/scripts/post_route.tcl,$<,$@,$(SLICE_SDC),$(SLICE_REPAIR) REPORT_DIR=$(SLICE)/reports/repaired)
 
+# Slew on the new routes, with the changed nets routed again
+SLICE_SLEW_REPAIR = SLEW_MARGIN=20
+$(SLICE)/slew.stamp: STAMP_SETTINGS = $(SLICE_SLEW_REPAIR)
+$(SLICE)/slew.stamp: flow/scripts/slew_repair.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(SLICE_SDC) FORCE
+	$(stamp)
+$(SLICE)/slew.odb: $(SLICE)/repaired.odb $(SLICE)/slew.stamp
+	$(call stage,flow/scripts/slew_repair.tcl,$<,$@,$(SLICE_SDC),$(SLICE_SLEW_REPAIR) REPORT_DIR=$(SLICE)/reports/slew)
+
 $(SLICE)/final.stamp: flow/scripts/final.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(SLICE_SDC) FORCE
 	$(stamp)
-$(SLICE)/final.odb: $(SLICE)/repaired.odb $(SLICE)/final.stamp
+$(SLICE)/final.odb: $(SLICE)/slew.odb $(SLICE)/final.stamp
 	$(call stage,flow/scripts/final.tcl,$<,$@,$(SLICE_SDC),REPORT_DIR=$(SLICE)/reports/final DEF=$(SLICE)/final.def \
 	  SPEF=$(SLICE)/final.spef)
 

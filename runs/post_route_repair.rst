@@ -120,3 +120,50 @@ flavour swaps are chosen in the session as before, and are then written into a c
 from that file, which has neither the extraction's changes nor FastRoute's callbacks. The copy is checked for
 nets without wires before it is written, and the stage fails if it finds one. A test in a scratch session
 swapped a cell in such a copy of ``route.odb`` and left every net routed.
+
+Slice build with the fix (flow of commit ``ae1a875``, RTL with the A1 tracker)
+-----------------------------------------------------------------------------
+
+The slice was built from synthesis with the tracker change. The stage found 18 slew misses, inserted 322
+hold buffers and repaired 123 setup endpoints; the detailed router ended at 0 violations, and the last setup
+repair found nothing to swap. Sign-off then passed routing, DRC, LVS and parasitics (each failed only on
+its pending row, which had nothing left to hold), with setup +15.8 ps and hold +5.1 ps. Electrical failed
+on 17 pins over 120 ps, worst 137.7 ps at SS and 144.1 ps at FF, all loads of one BUFx24 net with 28
+AO222x2 loads spread over 25 by 18 um in the publish logic. The driver is strong; the far loads see the
+wire's resistance.
+
+::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 17 pins over; worst _38917_/C2 0.1377 ns (at most 0.12)
+   PASS  slack        36 of 36 items passed
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row cde_slice:routing: remove the row
+
+Top, built with the stage (flow of commit ``ae1a875``, slice views of ``d6796e5``)
+---------------------------------------------------------------------------------
+
+The top was built from synthesis with this session's grid, clock tree and pins, on the slice views of the
+full build of ``d6796e5``, and went through the stage at 8 threads. Figures from the stage's own reports:
+
+========================================== ============= ============= ============= =============
+Figure                                     global route  routed        repaired, in  after routing
+                                                                       session       again
+========================================== ============= ============= ============= =============
+Setup WNS at SS                            -60.1 ps      -35.7 ps      +20.0 ps      -95.1 ps
+Setup TNS at SS (endpoints)                -740.6 (24)   -202.6 (15)   0             -605.6 (16)
+Hold WNS at FF (endpoints)                 -24.1 (28)    -23.1 (24)    +10.0         -18.9 (114)
+Pins over 120 ps                           1,047         1,133         0             871
+Worst clock slew                           80.4 ps       75.8 ps                     95.4 ps
+Router violations                                        0                           0
+========================================== ============= ============= ============= =============
+
+The repair fixed 1,175 slew misses with 1,113 buffers, inserted 328 hold buffers and ended at +20.0 ps of
+setup on the extracted routes. CUGR then routed every net again from new guides, and the detailed router
+ended clean, but the new routes are not the ones the repair was timed on. The clock nets were routed again
+too, and the worst clock slew rose from 75.8 to 95.4 ps. The long north nets, such as the 86 um runs from the
+``eg_data`` port buffers in the spine to the north edge, again read hundreds of picoseconds of slew. So at the
+top, routing every net again undoes the repair, and the stage needs to keep the routes that it repaired on:
+route only the changed nets, with the clock nets and every other net kept. That needs a detailed route over
+kept wires, which has diverged each time it was tried on the slice (about 982,000 violations halfway through
+the first pass, with 10 nets changed), so its cause comes first.
