@@ -125,3 +125,39 @@ Open
   yet rebuilt it in one piece.
 - The top's ECO did not fit its budget (cde_top_eco.rst), so the ECO slice's views have not been timed at
   the top.
+
+Run on the slice build of commit ``e89dbb4``
+--------------------------------------------
+
+``make eco-slice eco-slice-views`` ran on the signed-off slice, in one piece, at 8 threads. The ECO's own
+reports, on its SDC (hold uncertainty 10 ps, data slew 90 ps):
+
+============================== ================= ================= =================
+Figure                         base              repaired          final, routed
+============================== ================= ================= =================
+Setup WNS at SS                +15.6 ps          -6.0 ps           -7.8 ps
+Hold WNS at FF                 +0.4 ps           +4.0 ps           +3.7 ps
+Data pins over 90 ps at SS     187 on 45 nets    2 on 1 net        0
+============================== ================= ================= =================
+
+The ECO added 372 cells (127 slew buffers on loads, 241 wire buffers, 4 hold buffers) and resized 45:
+417 changed, 1.02% of the 40,726 base cells against 3%. Hold buffers are 3.99% of cell area. The detailed
+router ended at 0 violations, and three drivers took SLVT after routing for slew.
+
+Sign-off of ``signoff/cde_slice_eco.toml`` on it::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.007775 ns (at least 0), tracker.pointer[6]$_SDFFE_PN1P_/QN to tracker.pick_restart$_DFFE_PP_/D; 2 of 11455 endpoints miss
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 60.314 ps (at most 60), update.merged_record[149]$_SDFFE_PP0P_/CLK; 3 of 5493 pins over
+
+Causes. Setup fell by 21.6 ps in the repair, whose new cells are nearly all slew buffers (368 of 372).
+The worst path is the tracker's move path, the slice's critical path since the A1 change. The setup repair
+that follows found two endpoints, resized one cell and did not recover them. The ECO routes every signal net again from guides, clock nets included,
+and the clock wire to three registers of the update unit came out 1.9 ps slower at TT than in the base.
+The next run keeps the clock nets' wires, and repairs setup with threshold-voltage swaps after routing as
+the base's repair stage does.

@@ -252,3 +252,30 @@ and taps, without the SRAMs or slices.
      -
      -
      -
+   * - ``post_route_repair.rst``, slice build of commit e89dbb4, sign-off
+     - slice
+     - GDS, SIGNOFF PASS
+     - +15.6
+     - 0
+     - +5.4
+     -
+     - 0
+     - 13,831
+   * - ``post_route_repair.rst``, top build of commit ae1a875 on the slice of d6796e5, sign-off
+     - top
+     - GDS
+     - -92.7
+     -
+     - -18.9
+     -
+     -
+     -
+   * - ``cde_slice_eco.rst``, ECO of the slice build of commit e89dbb4, sign-off
+     - slice
+     - GDS
+     - -7.8
+     - -15.0
+     - passes
+     -
+     - 0
+     - 13,831

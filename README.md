@@ -16,27 +16,31 @@ merges their output onto egress with a sequence number for each channel.
 spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with their spans in
 microns.*
 
-**Status: not signed off.** Both levels have been routed to GDS and run through `signoff run` in both
-modes and at every corner. What fails stands in `signoff/pending` with its figure. The RTL changed once
-since the last full build, for review item A1 (the tracker's channel move), and the slice's layout
-figures below come from the RTL before that change.
+**Status: not signed off as a whole.** The slice `cde_slice` gives SIGNOFF PASS (slice build of commit
+`e89dbb4`). The top `cde_top` does not: its routed build misses setup, hold and data slew, and was built on
+the slice views of an older slice. The stepping-B ECO of the slice misses setup by 7.8 ps and the clock-pin
+slew at TT by 0.3 ps, and the top's ECO has not been run. What fails stands in `signoff/pending` with its
+figure, and the open items below say why.
 
 ## Targets and results
 
-Figures name the run that made them. Three sets of runs stand behind this table:
+Figures name the run that made them. These runs stand behind this table:
 
-- **Full build `d6796e5`:** every level built from an empty folder by `make all` at commit `d6796e5`,
-  then `make signoff` (record `runs/signoff_release.rst`). The top's figures come from here unless a row
-  says otherwise.
-- **Slice build `ecb0a1b`:** the slice rebuilt with the flow of commit `ecb0a1b` (repair after
-  detailed routing, SRAM clock lead of 55 ps, views with every input undriven) on the RTL before the A1
-  change, then its sign-off run and the project's checks.
-- **Top runs:** the top's clock tree and global route of commit `910d253` on the slices of `d6796e5`, the
-  new power grid rebuilt in the routed top of `d6796e5` and judged by sign-off's `ir` check
-  (`runs/cde_top_power_grid.rst`), and the repair stage run on the routed top of `d6796e5`
-  (`runs/post_route_repair.rst`). No top with all of these changes has been routed yet.
+- **Slice build `e89dbb4`:** the slice built from synthesis with the RTL of the A1 change, through the
+  repair stage and the slew stage after detailed routing (`runs/post_route_repair.rst`), then
+  `signoff run signoff/cde_slice.toml --record` (SIGNOFF PASS), `make checks-slice` and the scan shift
+  simulation of its final netlist.
+- **Top build `ae1a875`:** the top built from synthesis with the new power grid, clock tree and pin
+  placement, through the repair stage, on the slice views of the full build of `d6796e5`, then its
+  sign-off run and `make checks-top` with the slice of `e89dbb4` in place. LVS and the macro check fail on that mismatch, since
+  the top's GDS holds the older slice.
+- **Slice ECO on `e89dbb4`:** `make eco-slice eco-slice-views` on that slice, then its sign-off run
+  (`runs/cde_slice_eco.rst`).
+- **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
+  (`runs/signoff_release.rst`). Rows that name it were not rerun since: flat timing, power and the cell
+  counts of the whole.
 
-The function rows come from `make function` at commit `89a8537`. The SRAM has a typical-only Liberty view
+The function rows come from `make function` at commit `e26c80f`, run again by the landing checks. The SRAM has a typical-only Liberty view
 with a 10% derate, so every figure that includes it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -48,30 +52,36 @@ with a 10% derate, so every figure that includes it is an estimate.
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | `make function` |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `make function` |
 | No control output unknown after reset | none | none, each reset alone and both | `tests/four_state/run.sh` |
-| Slice setup at SS, routed | WNS at least 0 | +10.0 ps, but 30 nets are left unrouted (see routing), so they carry no parasitics | slice build `ecb0a1b`, sign-off run |
-| Slice hold at SS / TT / FF, routed | WNS at least 0 | +10.0 / +6.7 / +3.3 ps | slice build `ecb0a1b`, sign-off run |
-| Slice routing, DRC, LVS | 0, clean | 30 open nets and 4,743 rule markers on M2 to M5, nearly all corner spacing; DRC 9,482 V1 enclosure, 1,189 corner spacing on M2 and M3 (36 of 153 windows); LVS fails on the 30 opens. The build of `d6796e5`, without the repair stage, was clean | slice build `ecb0a1b`, sign-off run |
-| Slice IR drop, power | 1% of the 3% per rail | 0.85% (5.95 mV), 59.98 mW at TT | slice build `ecb0a1b`, sign-off run |
-| Slice data slew | 120 ps | 0 pins over at every corner | slice build `ecb0a1b`, sign-off run and `data_slew` |
-| Slice clock slew at every tree pin | 90 ps at every corner and mode | 68.7 ps worst | slice build `ecb0a1b`, `clock_slew` |
-| SRAM clock lead at SS | about 40 to 60 ps (checked at 35 to 65) | 44.2 to 64.7 ps | slice build `ecb0a1b`, `sram_lead` |
-| Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.5%, 8.3% | slice build `ecb0a1b` |
-| Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 48.2% on the scan netlist; 166.32 x 83.16 um, 13,831 um2 | slice build `ecb0a1b`, `outline`, sign-off goals |
-| Slice cells (synthesis) | planned 26,000 | 32,501 | slice build `ecb0a1b` |
-| Scan chains | at most 2,500 flops, every chain shifts | slice 1,375, 1,375, 1,375, 1,372, all four shift; top 2,130, 2,129, 133, all shift in `d6796e5` | `scripts/scan_shift/run.sh` on the final netlists |
-| Top setup at SS, routed | WNS at least 0 | -76.4 ps (9 endpoints into slice 0); outputs -55.9 ps (4). The repair stage on this routed top reached +20.9 ps before routing again | full build `d6796e5`; `runs/post_route_repair.rst` |
-| Top hold at SS / FF, routed | WNS at least 0 | -17.6 ps / -23.6 ps (47 endpoints, scan inputs of merge registers). The repair stage reached +10.1 ps at FF before routing again | full build `d6796e5`; `runs/post_route_repair.rst` |
-| Top data slew | 120 ps | 1,175 pins over at SS (worst 760 ps on `eg_data[116]`); the repair stage fixed all 1,199 it found | full build `d6796e5`; `runs/post_route_repair.rst` |
-| Top clock slew at every tree pin | 90 ps, and 60 ps at clock pins at TT | 100.7 ps at SS on `egress.head_gate`'s clock pin routed; 80.4 ps worst at global route with the new tree | full build `d6796e5`; top runs, `runs/cde_top_clock_tree.rst` |
-| Top router violations, DRC, LVS | 0, clean | 0, 0, LVS clean | full build `d6796e5` |
-| IR drop per rail | 3% shared, slice 1% and top 2% | top 0.90% (VDD) and 1.10% (VSS) with the new grid, 5.68% before | sign-off `ir` on the regridded routed top, `runs/cde_top_power_grid.rst` |
+| Slice setup at SS, routed | WNS at least 0 | +15.6 ps | slice build `e89dbb4`, sign-off run (SIGNOFF PASS) |
+| Slice hold at SS / TT / FF, routed | WNS at least 0 | +15.2 / +10.9 / +5.4 ps | slice build `e89dbb4`, sign-off run |
+| Slice routing, DRC, LVS | 0, clean | no open net and no routing marker; no DRC marker judged in 36 of 153 windows (11,850 in the 14 rules that stock blocks break too, which sign-off does not judge); LVS clean (metal and vias traced to the cells' pins) | slice build `e89dbb4`, sign-off run |
+| Slice IR drop, power | 1% of the 3% per rail | 0.69% (4.86 mV) VDD, 0.91% (6.36 mV) VSS; 60.1 mW at TT | slice build `e89dbb4`, sign-off run |
+| Slice data slew | 120 ps | 0 pins over at every corner; 187 pins on 45 nets over 90 ps at SS | slice build `e89dbb4`, sign-off run and `data_slew` |
+| Slice clock slew at every tree pin | 90 ps at every corner and mode | 66.7 ps worst | slice build `e89dbb4`, `clock_slew` |
+| SRAM clock lead at SS | about 40 to 60 ps (checked at 35 to 65) | 41.8 to 56.1 ps | slice build `e89dbb4`, `sram_lead` |
+| Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.0%, 8.6% | slice build `e89dbb4`, `hold_buffers`, `slvt_share` |
+| Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 166.32 x 83.16 um, 13,831 um2 | slice build `e89dbb4`, `outline`, sign-off goals |
+| Slice cells (synthesis) | planned 26,000 | 32,697 | slice build `e89dbb4`, sign-off `synth_cells` |
+| Slice ECO setup at SS | WNS at least 0 | -7.8 ps (2 endpoints, the tracker's move path) | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
+| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | passes; +3.7 ps at FF in the ECO's own report | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
+| Slice ECO data slew | 90 ps | 0 pins over | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml`, `data_slew` |
+| Slice ECO clock-pin slew at TT | 60 ps | 60.3 ps (3 of 5,493 pins) | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
+| Slice ECO changes | at most 3% of instances, no new flops | 417 (372 added, 45 resized), 1.02%; frozen, equivalence and LVS pass | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
+| Slice ECO IR drop, routing, DRC | 1% per rail; clean | VSS 1.03% (7.2 mV, base 0.91%), VDD passes; routing and DRC pass | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
+| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all shift in `d6796e5` | `scripts/scan_shift/run.sh` on the final netlists |
+| Top setup at SS, routed | WNS at least 0 | -92.3 ps (23 endpoints, ingress register into the slices); outputs -92.7 ps (`eg_data[106]`). The repair stage reached +20.0 ps before routing every net again | top build `ae1a875`, sign-off run; `runs/post_route_repair.rst` |
+| Top hold at TT / FF, routed | WNS at least 0 | -8.9 ps (17 endpoints) / -18.9 ps (97, scan inputs of the column merge registers). The repair stage reached +10.0 ps before routing again | top build `ae1a875`, sign-off run; `runs/post_route_repair.rst` |
+| Top data slew | 120 ps | 871 pins over at SS (worst 631 ps on `eg_data[106]`, an 86 um run from a port buffer in the spine to the north edge) | top build `ae1a875`, sign-off run |
+| Top clock slew at every tree pin | 90 ps, and 60 ps at clock pins at TT | 72.4 ps at TT at `merge.column[2].data[66]` (8 of 4,392 pins over 60); 95.4 ps worst at SS in the stage's report; port-register skew 47.9 ps against 47.2 (4 of 403) | top build `ae1a875`, sign-off run |
+| Top router violations, DRC, LVS | 0, clean | routing passes; LVS stops because the top's GDS holds the slice of `d6796e5`, not the signed-off one | top build `ae1a875`, sign-off run |
+| IR drop per rail | 3% shared, slice 1% and top 2% | top 0.57% (4.0 mV) VDD and 0.59% (4.1 mV) VSS, from the `ir` check's voltage files; slice 0.69% and 0.91% | top build `ae1a875`, sign-off run; slice build `e89dbb4` |
 | Top cells | about 14,000 | 12,773 synthesized, 19,464 placed, 25,455 routed, without taps | full build `d6796e5` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
 | Top power | none set | 369.6 mW at TT, with 60.0 mW for each slice | full build `d6796e5` |
 | Flat timing, setup at SS | WNS at least 0 | inside slices +8.6 ps, slice to top +29.8, top to slice -94.3 (12 endpoints), inside the top +48.7 | full build `d6796e5`, `flat_timing` |
 | Flat timing, hold at FF | WNS at least 0 | inside slices -4.8 ps (198 endpoints), slice to top +14.5, top to slice +63.0, inside the top -23.6 (47) | full build `d6796e5`, `flat_timing` |
-| Channels between slices | at most 12 um | 12.10 um and 11.66 um built; 11.66 um in the floorplan since | full build `d6796e5`, `channels` |
-| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 6.5%, 5.4% | full build `d6796e5` |
+| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `ae1a875`, `channels` |
+| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 6.5%, 8.4% | top build `ae1a875`, final stage report |
 
 ## Layout of the repository
 
@@ -123,35 +133,37 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 
 What is not met stands in `signoff/pending` with its figure.
 
-- The repair stage breaks the slice's routing. Routed again from guides in the same session as the
-  repair, the slice came out with 30 nets unrouted and about 4,700 spacing markers, though the router
-  reported none, while the same router run as a stage of its own routed the base slice clean. The next
-  attempt routes in a session of its own, as the base flow does. Until then the repaired slice is the
-  better one for timing and the build of `d6796e5` the clean one.
-- No top with the new clock tree, power grid, pin placement and repair stage has been routed. Its
-  build of commit `910d253` reached global route (clock slew 80.4 ps, setup TNS -740.6 ps and hold
-  -24.1 ps at FF before the repair stage) and was stopped in detailed routing to keep memory for the
-  slice. The top's setup, hold, slew and clock-pin figures in the table are those of `d6796e5`.
-- The repair stage routes every signal net again from guides, because detailed routing over the old
-  wires diverged. On the top of `d6796e5` its detailed route reached 5 violations before the kernel
-  killed it for memory, so the top's repair has no routed result yet. Detailed routes of the top need
-  about 19 GB and must not run beside another one.
-- The tracker change for A1 is in the RTL but not yet in a layout. It leaves 21 um2 of headroom under
-  the area that the 166.32 x 83.16 um outline holds at 48%.
+- The top has not been rebuilt on the signed-off slice. Its build of commit `ae1a875` used the slice views
+  of `d6796e5`, so its LVS and macro checks fail on the slice's layout, and its timing at the slice pins
+  rests on the older views.
+- At the top, the repair stage's full reroute undoes its repair. On the extracted routes it reached
+  +20.0 ps of setup and +10.0 ps of hold and fixed all 1,175 slew misses; CUGR then routed every net again
+  from new guides, clock nets included, and the final top misses setup by 92.3 ps, hold by 18.9 ps at FF
+  and slew at 871 pins, with a worst clock slew of 95.4 ps (`runs/post_route_repair.rst`). The stage must
+  route only the changed nets and keep the rest. A detailed route over kept wires diverged on the slice
+  each time a net had changed (982,000 violations halfway through the first pass), while the same route of
+  an unchanged slice stood at 104 violations after that pass, so the divergence comes from the changed
+  nets, and its cause is not yet found.
+- The north nets from the top's spine cross the upper row of slices to the north edge, and their port
+  buffers stand in the spine: `eg_data[106]` reads 631 ps of slew over its 86 um run. They need drivers
+  sized for that run, or buffers at the north edge.
+- The steering broadcast from the ingress register into the slices misses setup by up to 92.3 ps at the
+  top. The repair reached +20.0 ps on it before routing again; a copy of the register for each column is
+  the RTL change to weigh if that does not hold.
+- The stepping-B ECO of the slice misses setup by 7.8 ps on the tracker's move path, after slew buffers
+  took 21.6 ps from it, the clock-pin slew at TT by 0.3 ps, because it routes the clock nets again, and
+  the VSS drop by 0.03% (`runs/cde_slice_eco.rst`). Routing, DRC, LVS, equivalence and the frozen items
+  pass, with 1.02% of the cells changed. The top's ECO and the ECO hand-off have not been run, since the
+  top's base is not closed.
+- Flat timing has not yet been run on a top with this session's changes, and the figures of its rows
+  come from `d6796e5`.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
 - The steady-stream bench case bounds another channel's wait only while the streaming channel sometimes
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
-- The steering broadcast from the ingress register into slice 0 misses setup by 76.4 ps on the routed
-  top of `d6796e5` (94.3 ps in flat timing). The repair stage reached +20.9 ps on it before routing again.
 - The east slices are clocked up to 190 ps after the top's register mean with the new tree (up to
   120 ps before), which costs their outputs at the top; flat timing has not been run on it.
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
-- The stepping-B ECO (`eco/`, `signoff/cde_slice_eco.toml`, `signoff/cde_top_eco.toml`) ran on the
-  slice of `d6796e5`: 920 cells changed (2.28% against 3%), every hold and slew target met, and
-  sign-off's equivalence, frozen, electrical and slack checks pass (`runs/cde_slice_eco.rst`). It routes
-  the same way as the repair stage, and DRC, LVS and routing were not run on it. The top's ECO stops at
-  its change count, since the top's slew must close in its base flow first (`runs/cde_top_eco.rst`).
-- Not signed off.
+- The design as a whole is not signed off. The slice alone gives SIGNOFF PASS.
