@@ -37,8 +37,8 @@ Figures name the run that made them. These runs stand behind this table:
 - **Slice ECO on `e89dbb4`:** `make eco-slice eco-slice-views` on that slice, then its sign-off run
   (`runs/cde_slice_eco.rst`).
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
-  (`runs/signoff_release.rst`). Rows that name it were not rerun since: flat timing, power and the cell
-  counts of the whole.
+  (`runs/signoff_release.rst`). Rows that name it were not rerun since: power and the cell counts of the
+  whole.
 
 The function rows come from `make function` at commit `e26c80f`, run again by the landing checks. The SRAM has a typical-only Liberty view
 with a 10% derate, so every figure that includes it is an estimate.
@@ -74,12 +74,12 @@ with a 10% derate, so every figure that includes it is an estimate.
 | Top data slew | 120 ps | 871 pins over at SS (worst 631 ps on `eg_data[106]`, an 86 um run from a port buffer in the spine to the north edge) | top build `ae1a875`, sign-off run |
 | Top clock slew at every tree pin | 90 ps, and 60 ps at clock pins at TT | 72.4 ps at TT at `merge.column[2].data[66]` (8 of 4,392 pins over 60); 95.4 ps worst at SS in the stage's report; port-register skew 47.9 ps against 47.2 (4 of 403) | top build `ae1a875`, sign-off run |
 | Top router violations, DRC, LVS | 0, clean | routing passes; LVS stops because the top's GDS holds the slice of `d6796e5`, not the signed-off one | top build `ae1a875`, sign-off run |
-| IR drop per rail | 3% shared, slice 1% and top 2% | top 0.57% (4.0 mV) VDD and 0.59% (4.1 mV) VSS, from the `ir` check's voltage files; slice 0.69% and 0.91% | top build `ae1a875`, sign-off run; slice build `e89dbb4` |
+| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS. Top 0.90% (VDD) and 1.10% (VSS) with the new grid in the regridded routed top of `d6796e5`; the top build `ae1a875` reads 0.57% and 0.59%, but without the slices' current, since sign-off takes it from a slice run that has judged the GDS in the top, and the top holds the older slice | slice build `e89dbb4`; `runs/cde_top_power_grid.rst`; top build `ae1a875`, sign-off run |
 | Top cells | about 14,000 | 12,773 synthesized, 19,464 placed, 25,455 routed, without taps | full build `d6796e5` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
 | Top power | none set | 369.6 mW at TT, with 60.0 mW for each slice | full build `d6796e5` |
-| Flat timing, setup at SS | WNS at least 0 | inside slices +8.6 ps, slice to top +29.8, top to slice -94.3 (12 endpoints), inside the top +48.7 | full build `d6796e5`, `flat_timing` |
-| Flat timing, hold at FF | WNS at least 0 | inside slices -4.8 ps (198 endpoints), slice to top +14.5, top to slice +63.0, inside the top -23.6 (47) | full build `d6796e5`, `flat_timing` |
+| Flat timing, setup at SS | WNS at least 0 | inside slices +15.6 ps, slice to top +39.0, top to slice -135.6 (32 endpoints), inside the top -41.4 (1), ports -94.7 (13) | top build `ae1a875` with the slice of `e89dbb4`, `make flat-timing` |
+| Flat timing, hold at FF | WNS at least 0 | inside slices +5.4 ps, slice to top -9.6 (2), top to slice -20.9 (20), inside the top -18.9 (89); at TT inside the top -8.9 (17) | top build `ae1a875` with the slice of `e89dbb4`, `make flat-timing` |
 | Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `ae1a875`, `channels` |
 | Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 6.5%, 8.4% | top build `ae1a875`, final stage report |
 
@@ -155,15 +155,17 @@ What is not met stands in `signoff/pending` with its figure.
   the VSS drop by 0.03% (`runs/cde_slice_eco.rst`). Routing, DRC, LVS, equivalence and the frozen items
   pass, with 1.02% of the cells changed. The top's ECO and the ECO hand-off have not been run, since the
   top's base is not closed.
-- Flat timing has not yet been run on a top with this session's changes, and the figures of its rows
-  come from `d6796e5`.
+- Flat timing reads the top into the slices 43 ps worse than the top on the slice's views (-135.6 against
+  -92.3 ps at SS). The views come from the signed-off slice while the top was repaired on the older
+  slice's views; the difference has not been traced path by path yet.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
 - The steady-stream bench case bounds another channel's wait only while the streaming channel sometimes
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
-- The east slices are clocked up to 190 ps after the top's register mean with the new tree (up to
-  120 ps before), which costs their outputs at the top; flat timing has not been run on it.
+- The east slices were clocked up to 190 ps after the top's register mean with the new tree at global
+  route of `910d253` (120 ps before). In flat timing of the top build `ae1a875`, paths from the slices
+  to the top keep +39.0 ps of setup at SS and miss hold by 9.6 ps at FF (2 endpoints).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
 - The design as a whole is not signed off. The slice alone gives SIGNOFF PASS.
