@@ -168,4 +168,6 @@ What is not met stands in `signoff/pending` with its figure.
   route of `910d253` (120 ps before). In flat timing of the top build `ae1a875`, paths from the slices
   to the top keep +39.0 ps of setup at SS and miss hold by 9.6 ps at FF (2 endpoints).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
+- The figure sheet `doc/figures.rst` was generated from the runs above. Its top power (10.2 mW) and IR
+  drop (0.59%) leave out the slices, for the reason in the IR row, and its top ECO column is not run.
 - The design as a whole is not signed off. The slice alone gives SIGNOFF PASS.
