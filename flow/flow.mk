@@ -184,7 +184,11 @@ TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_SDC = constraints/cde_top.sdc
 TOP_ORFS = $(TOP)/orfs/results/asap7/cde_top/base
 TOP_VIEWS = BLOCK_LIBS="slow $(SLICE_VIEWS)/cde_slice_slow.lib fast $(SLICE_VIEWS)/cde_slice_fast.lib"
-TOP_DENSITY = 0.60
+# The top's cells fill under a tenth of the spine. At a density of 0.60 the placer packed them against the
+# spine's north edge, where the global route used 80 to 100% of the tracks and the nets along that edge read
+# 0.3 to 0.5 fF a micron, twice the estimate, from their neighbours. 0.40 gives that band half as much area
+# again.
+TOP_DENSITY = 0.40
 
 top-synth: $(TOP)/synth.odb
 top-place: $(TOP)/placed.odb
@@ -263,13 +267,13 @@ $(TOP)/route.stamp: flow/scripts/detail_route.tcl $(STAGE_SCRIPTS) $(TOP_SDC) FO
 $(TOP)/route.odb: $(TOP)/grt.odb $(TOP)/route.stamp
 	$(call stage,flow/scripts/detail_route.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) REPORT_DIR=$(TOP)/reports/route)
 
-# The top's routes come from CUGR, as in its own global route stage.
-TOP_REPAIR = SLEW_MARGIN=20 SETUP_MARGIN=20 HOLD_MARGIN=10 GUIDES=cugr
+# The top's guides come from CUGR, which has no incremental mode, so the top has a repair stage of its own.
+TOP_REPAIR = SLEW_MARGIN=20 SETUP_MARGIN=20 HOLD_MARGIN=10
 $(TOP)/repaired.stamp: STAMP_SETTINGS = $(TOP_REPAIR)
-$(TOP)/repaired.stamp: flow/scripts/post_route.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
+$(TOP)/repaired.stamp: flow/cde_top/post_route.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/repaired.odb: $(TOP)/route.odb $(TOP)/repaired.stamp
-	$(call stage,flow/scripts/post_route.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) $(TOP_REPAIR) \
+	$(call stage,flow/cde_top/post_route.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) $(TOP_REPAIR) \
 	  REPORT_DIR=$(TOP)/reports/repaired)
 
 $(TOP)/final.stamp: flow/scripts/final.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE

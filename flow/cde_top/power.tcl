@@ -123,4 +123,39 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Routing obstructions beside the upper row
+# The upper row's slices own M2 to M6, so the north nets cross them on M7. With the channels between them and
+# the margins round them open on the lower layers, the global router took some north nets round through a
+# channel: eg_data[87] had 162 um of guides on M4 and 92 um on M3 for a span of 86 um, and read 76 ohm and
+# 0.52 fF a micron and 543 ps of slew at SS once routed. No cell stands there, so M2 to M6 are closed from the
+# upper row's lower edge to the north edge, leaving M7 to the north nets. The grid is built first, so its
+# straps are unaffected.
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set margin $core_x
+set upper_bottom $upper_row
+set boxes [list [list 0 [expr {$height - $margin}] $width $height] \
+  [list 0 $upper_bottom $margin $height] [list [expr {$width - $margin}] $upper_bottom $width $height]]
+set upper {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [[$inst getBBox] yMin]] > $height / 2} {
+    lappend upper [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]]
+  }
+}
+set upper [lsort -real -index 0 $upper]
+for {set i 1} {$i < [llength $upper]} {incr i} {
+  lappend boxes [list [lindex $upper [expr {$i - 1}] 1] $upper_bottom [lindex $upper $i 0] $height]
+}
+set closed 0
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  foreach name {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    incr closed
+  }
+}
+puts "Routing obstructions beside the upper row: $closed on [llength $boxes] areas"
+
 write_db $::env(OUT_DB)

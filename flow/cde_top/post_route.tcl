@@ -1,0 +1,178 @@
+# cde_top repair on extracted parasitics after detailed routing, and an incremental route of the changed nets
+
+source flow/scripts/setup.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# Parasitics for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $report_dir/routed.spef
+write_spef $spef
+
+# Clocks with the tree
+# The SDC's loads are timed only once the SPEF has been read after them.
+# Placement estimates are set first, so that the nets that the repair changes are estimated from their
+# placement; read alone, the SPEF left the resizer with wire-load models for them (EST-0027), which have no
+# wire. Every other net keeps its extracted parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+# Connections of every signal net before the repair
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Reports before the repair
+set ::env(REPORT_DIR) $report_dir/before
+source flow/scripts/tree_reports.tcl
+set ::env(REPORT_DIR) $report_dir
+
+# Repair
+# CUGR has no incremental mode. FastRoute starts from the guides that CUGR wrote and follows the repair's
+# changes, so that only the changed nets get new guides and every other net keeps its own.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+
+# Legalization
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routing again
+# Over the kept wires of the unchanged nets, the detailed router stood at 185,000 violations after 20% of its
+# first pass and 327,000 after 30%, whether every net kept its guides or only the 3,241 changed nets did: the
+# changes reach nearly every routing window of the spine. So every signal net loses its wires and is routed
+# again from its guides, which are CUGR's for every net that the repair left alone. (Routing every net again
+# from new CUGR guides had undone the repair: its setup went from +20.0 to -92.7 ps.)
+set after [net_signatures $block]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
+  }
+}
+puts "Nets changed by the repair: $changed"
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+set drc_file [open $report_dir/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+puts "Detailed route violations after the repair: $violations"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wires after the repair"
+}
+
+# The database is written before the extraction, which drops the router's patches.
+write_db $::env(OUT_DB)
+
+# Timing on the new routes
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+# Setup on the new routes
+# Threshold-voltage swaps keep every cell's footprint and pins, so they need no routing. Any change other
+# than a swap of flavour is taken back. The swaps are written into a copy of the database read from the file
+# written above: in this session the extraction has dropped the router's patches, and FastRoute's update takes
+# the wires off every net of a swapped cell.
+set routed_masters {}
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -max_passes 10000 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+set swaps {}
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] eq $master} {
+    continue
+  }
+  set routed [dict get $routed_masters $name]
+  if {[regsub {_(L|R|SL)$} $routed {}] eq [regsub {_(L|R|SL)$} $master {}]} {
+    dict set swaps $name $master
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $routed]
+    incr restored
+  }
+}
+puts "Flavour swaps kept: [dict size $swaps], other changes taken back: $restored"
+if {[dict size $swaps]} {
+  set written [odb::dbDatabase_create]
+  odb::read_db $written $::env(OUT_DB)
+  set written_block [[$written getChip] getBlock]
+  dict for {name master} $swaps {
+    [$written_block findInst $name] swapMaster [$written findMaster $master]
+  }
+  set unrouted 0
+  foreach net [$written_block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "$unrouted nets have no wires after the flavour swaps"
+  }
+  odb::write_db $written $::env(OUT_DB)
+}
+source flow/scripts/tree_reports.tcl
