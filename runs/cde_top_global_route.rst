@@ -64,3 +64,58 @@ on its global routes yet.
 
 *The west end of the routed top: the spine between the first column of slices, with its egress FIFO and
 column merge registers under the packed egress pins.*
+
+The north band of the spine
+---------------------------
+
+In the routed top of commit ``ae1a875``, the worst slew misses were north nets and nets along the spine's
+north edge. We extracted ``route.odb``, read each net's guides and wires, and compared its extracted
+resistance and capacitance with its span. Over all two-pin nets longer than 20 um the extraction agrees
+with the placement estimate (0.19 fF and 29 ohm a micron, against 0.17 fF and 32 ohm), but the worst nets
+read two to three times more:
+
+=================== ========= ============ ============ =========================================
+Net                 Span      fF a micron  ohm a micron Guides
+=================== ========= ============ ============ =========================================
+``eg_data[87]``     86.2 um   0.52         76           162 um on M4, 92 um on M3, none on M7
+``eg_data[30]``     86.6 um   0.33         44           103 um on M7, 77 um on M4
+``net19197``        66.2 um   0.45         66           81 um on M3, 67 um on M4
+=================== ========= ============ ============ =========================================
+
+``eg_data[87]`` runs from its port buffer at the spine's north edge to its pin 86 um north, straight over the
+upper slice. Its guides go east along M4 to the channel, north up M3 through it, and back west along the
+north margin, so the wire is about three times the span. The nets along the edge, such as ``net19197``
+between two repair buffers 65 um apart, have most of their capacitance (0.34 of 0.45 fF a micron) to
+their neighbours. The placement picture shows why: the top's cells fill under a tenth of the spine, but at a
+placement density of 0.60 they were packed against its north edge, where the global route used 80 to 100%
+of the tracks.
+
+Two changes went into the next build:
+
+- M2 to M6 are closed by routing obstructions in the channels between the upper slices and in the west and
+  east margins beside the upper row, so that the north nets have M7 alone from the spine to their pins. No
+  cell stands there. The obstructions are made after the power grid, so its straps are unaffected. A first
+  build closed the north margin too, and its detailed route stopped converging at about 600 violations
+  (584 after 19 passes, 477 of them spacing on M5 and M6 along that margin): the north nets step between
+  M7 tracks on M6 there. The north margin stays open.
+- The top's placement density is 0.40 in place of 0.60.
+
+Global route of the top, before and after, from the stage's own reports. The builds differ in their slice
+views too: ``ae1a875`` used those of ``d6796e5``, and the new build those of the signed-off slice of
+``e89dbb4``.
+
+======================================== ======================== ========================
+Global route of cde_top                  ``ae1a875``, density 0.60 density 0.40,
+                                                                  obstructions
+======================================== ======================== ========================
+CUGR wire overflow                       1,557                    1,184
+Setup WNS / TNS at SS (endpoints)        -60.1 / -740.6 ps (24)   -63.4 / -361.2 ps (8)
+Hold WNS at FF (endpoints)               -24.1 ps (28)            -4.8 ps (17)
+Pins over 120 ps / over 90 ps            1,047 / 2,631            797 / 1,936
+Hold buffers, share of cell area         6.07%                    6.18%
+======================================== ======================== ========================
+
+The worst setup path is still the steering broadcast, from ``ingress.ingress_data[102]`` into
+``slice[0].core/cfg_addr[1]``: 500 ps of steering logic after the register, then 340 ps of repair buffers
+across the die to the far column. The hot band at the spine's north edge remains in the congestion map,
+lower than before.

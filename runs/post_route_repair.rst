@@ -167,3 +167,34 @@ top, routing every net again undoes the repair, and the stage needs to keep the 
 route only the changed nets, with the clock nets and every other net kept. That needs a detailed route over
 kept wires, which has diverged each time it was tried on the slice (about 982,000 violations halfway through
 the first pass, with 10 nets changed), so its cause comes first.
+
+The top's own repair stage (commit ``17d8c78``)
+-----------------------------------------------
+
+Three tests on the routed top of ``ae1a875``, each with the same repair (1,113 slew buffers, 328 hold
+buffers, 3,241 changed nets), decided the stage:
+
+========================================================== ==============================================
+Routing after the repair                                   Detailed router, first pass
+========================================================== ==============================================
+Changed nets' wires destroyed before FastRoute's update,   184,302 violations at 20%, 325,554 at 30%;
+every other net keeps its wires and its guides             stopped
+As above, with the guides of unchanged nets removed        185,245 at 20%, 327,034 at 30%, 445,054 at
+                                                           40%; stopped
+========================================================== ==============================================
+
+Removing the guides of the unchanged nets changed almost nothing, so the router was not taking those nets up again
+from their guides. The changes reach nearly every routing window of the spine, and in each such window the
+router's first pass conflicts with the kept wires. A detailed route over kept wires is left for changes of a
+few dozen cells, and the stage routes every signal net again from its guides. The difference from the stage
+of ``ae1a875`` is where the guides come from: FastRoute starts from the guides that CUGR wrote and follows the
+repair, so only the changed nets get new guides, while the old stage ran CUGR again and gave every net new
+ones.
+
+The tests also showed the repair timing its new nets without wire. With the SPEF read and no estimate set,
+the resizer fell back to wire-load models for every net it changed (EST-0027). The stage now sets placement
+estimates before it reads the SPEF, so the changed nets are estimated from their placement and every other
+net keeps its extracted parasitics. The warnings went, and the same repair then inserted 1,082 slew buffers
+and 242 hold buffers, and reached +12.2 ps of setup in the session.
+
+The stage ends with a setup pass of threshold-voltage swaps on the new routes, as in the slice's stage.

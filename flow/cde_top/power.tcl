@@ -125,18 +125,18 @@ foreach net {VDD VSS} {
 
 # Routing obstructions beside the upper row
 # The upper row's slices own M2 to M6, so the north nets cross them on M7. With the channels between them and
-# the margins round them open on the lower layers, the global router took some north nets round through a
+# the margins beside them open on the lower layers, the global router took some north nets round through a
 # channel: eg_data[87] had 162 um of guides on M4 and 92 um on M3 for a span of 86 um, and read 76 ohm and
 # 0.52 fF a micron and 543 ps of slew at SS once routed. No cell stands there, so M2 to M6 are closed from the
-# upper row's lower edge to the north edge, leaving M7 to the north nets. The grid is built first, so its
-# straps are unaffected.
+# upper row's lower edge to the north edge, leaving M7 to the north nets. The north margin stays open: the
+# north nets step between M7 tracks on M6 there, and closed, it held the detailed router at about 600
+# spacing violations. The grid is built first, so its straps are unaffected.
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 set margin $core_x
 set upper_bottom $upper_row
-set boxes [list [list 0 [expr {$height - $margin}] $width $height] \
-  [list 0 $upper_bottom $margin $height] [list [expr {$width - $margin}] $upper_bottom $width $height]]
+set boxes [list [list 0 $upper_bottom $margin $height] [list [expr {$width - $margin}] $upper_bottom $width $height]]
 set upper {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [[$inst getBBox] yMin]] > $height / 2} {
