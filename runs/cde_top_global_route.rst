@@ -101,21 +101,21 @@ Two changes went into the next build:
 - The top's placement density is 0.40 in place of 0.60.
 
 Global route of the top, before and after, from the stage's own reports. The builds differ in their slice
-views too: ``ae1a875`` used those of ``d6796e5``, and the new build those of the signed-off slice of
+views too: ``ae1a875`` used those of ``d6796e5``, and ``273ce88`` those of the signed-off slice of
 ``e89dbb4``.
 
-======================================== ======================== ========================
-Global route of cde_top                  ``ae1a875``, density 0.60 density 0.40,
-                                                                  obstructions
-======================================== ======================== ========================
-CUGR wire overflow                       1,557                    1,184
-Setup WNS / TNS at SS (endpoints)        -60.1 / -740.6 ps (24)   -63.4 / -361.2 ps (8)
-Hold WNS at FF (endpoints)               -24.1 ps (28)            -4.8 ps (17)
-Pins over 120 ps / over 90 ps            1,047 / 2,631            797 / 1,936
-Hold buffers, share of cell area         6.07%                    6.18%
-======================================== ======================== ========================
+======================================== ========================== ==========================
+Global route of cde_top                  ``ae1a875``, density 0.60  ``273ce88``, density 0.40,
+                                                                    obstructions
+======================================== ========================== ==========================
+CUGR wire overflow                       1,557                      1,250
+Setup WNS / TNS at SS (endpoints)        -60.1 / -740.6 ps (24)     -52.8 / -246.6 ps (7)
+Hold WNS at FF (endpoints)               -24.1 ps (28)              -2.7 ps (8)
+Pins over 120 ps / over 90 ps            1,047 / 2,631              829 / 1,916
+Hold buffers, share of cell area         6.07%                      6.18%
+======================================== ========================== ==========================
 
-The worst setup path is still the steering broadcast, from ``ingress.ingress_data[102]`` into
-``slice[0].core/cfg_addr[1]``: 500 ps of steering logic after the register, then 340 ps of repair buffers
-across the die to the far column. The hot band at the spine's north edge remains in the congestion map,
-lower than before.
+The worst setup path is still the steering broadcast, from the ingress register into slice 0's
+``cfg_addr``. In the first build with the obstructions it had 500 ps of steering logic after the register,
+then 340 ps of repair buffers across the die to the far column. The hot band at the spine's north edge
+remains in the congestion map, lower than before.

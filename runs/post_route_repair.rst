@@ -122,7 +122,7 @@ nets without wires before it is written, and the stage fails if it finds one. A 
 swapped a cell in such a copy of ``route.odb`` and left every net routed.
 
 Slice build with the fix (flow of commit ``ae1a875``, RTL with the A1 tracker)
------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 The slice was built from synthesis with the tracker change. The stage found 18 slew misses, inserted 322
 hold buffers and repaired 123 setup endpoints; the detailed router ended at 0 violations, and the last setup
