@@ -141,7 +141,7 @@ wire's resistance.
            fail pending/*: nothing fails under the pending row cde_slice:routing: remove the row
 
 Top, built with the stage (flow of commit ``ae1a875``, slice views of ``d6796e5``)
----------------------------------------------------------------------------------
+----------------------------------------------------------------------------------
 
 The top was built from synthesis with this session's grid, clock tree and pins, on the slice views of the
 full build of ``d6796e5``, and went through the stage at 8 threads. Figures from the stage's own reports:
