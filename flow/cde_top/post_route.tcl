@@ -93,6 +93,17 @@ dict for {name pins} $after {
 }
 puts "Nets changed by the repair: $changed"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# Obstructions beside the upper row
+# They keep the global routes of the north nets out of the channels, and every net now has its guides. Left in,
+# they held the first detailed route at two markers: in_data[51], whose pin stands over a channel, steps
+# between M7 tracks on M6 in a gcell that the channel's obstruction covers in part.
+set obstructions [$block getObstructions]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "Routing obstructions removed: [llength $obstructions]"
+
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
