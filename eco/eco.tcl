@@ -249,10 +249,103 @@ dict for {name pins} $after {
 }
 puts "Nets changed by the repair: [llength $changed_nets]"
 
+# Second feed for the SRAM clock rails
+# Each SRAM clock buffer (BUFx16f, 34 uW) sits on a rail that the straps of its channel feed. In the middle
+# channel only the strap at the rail's middle crosses it, and the ground rail that carries two of these buffers
+# read the slice's worst drop at its east end, 4.8 um from that strap. The channel's next strap stands 0.56 um
+# beyond the rail's end, over the macro halo, so the rail's M2 is carried to it and given a copy of the via
+# stack at the strap that it crosses.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "GROUND"} {
+    set ground $net
+  }
+}
+set rails {}
+set straps {}
+foreach swire [$ground getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+      lappend rails $box
+    } elseif {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
+      lappend straps $box
+    }
+  }
+}
+set rail_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set pin [[[$driver getInst] findITerm [$ground getName]] getBBox]
+      foreach rail $rails {
+        if {[$rail xMax] >= [$pin xMin] && [$rail xMin] <= [$pin xMax] && [$rail yMax] >= [$pin yMin] &&
+            [$rail yMin] <= [$pin yMax] && (![dict exists $rail_clocks $rail] || $net ni [dict get $rail_clocks $rail])} {
+          dict lappend rail_clocks $rail $net
+        }
+      }
+    }
+  }
+}
+dict for {rail nets} $rail_clocks {
+  set crossing ""
+  set beyond ""
+  foreach strap $straps {
+    if {[$strap yMin] > [$rail yMin] || [$strap yMax] < [$rail yMax]} {
+      continue
+    }
+    if {[$strap xMin] <= [$rail xMax] && [$strap xMax] >= [$rail xMin]} {
+      set crossing $strap
+    } elseif {[$strap xMin] > [$rail xMax] && [$strap xMin] - [$rail xMax] < 1000} {
+      set beyond $strap
+    }
+  }
+  if {$crossing eq "" || $beyond eq ""} {
+    continue
+  }
+  set stack {}
+  foreach swire [$ground getSWires] {
+    foreach box [$swire getWires] {
+      if {$box ne $crossing && [$box xMin] >= [$crossing xMin] && [$box xMax] <= [$crossing xMax] &&
+          [$box yMin] <= [$rail yMax] && [$box yMax] >= [$rail yMin]} {
+        lappend stack $box
+      }
+    }
+  }
+  set shift [expr {[$beyond xMin] - [$crossing xMin]}]
+  set feed [odb::dbSWire_create $ground ROUTED]
+  odb::dbSBox_create $feed [$rail getTechLayer] [$rail xMax] [$rail yMin] [$beyond xMax] [$rail yMax] FOLLOWPIN
+  foreach box $stack {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      set origin [$via getBBox]
+      odb::dbSBox_create $feed $via [expr {[$box xMin] - [$origin xMin] + $shift}] \
+        [expr {[$box yMin] - [$origin yMin]}] [$box getWireShapeType]
+    } else {
+      odb::dbSBox_create $feed [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+        [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
+    }
+  }
+  puts [format "Ground rail at y %.3f um fed again at x %.3f um, %d boxes copied, beside %s" \
+    [expr {([$rail yMin] + [$rail yMax]) / 2000.0}] [expr {([$beyond xMin] + [$beyond xMax]) / 2000.0}] \
+    [llength $stack] [lmap net $nets {$net getName}]]
+}
+
 # Routing
 # The incremental global route gives the changed nets new guides, and every other net keeps its own. Over the
-# remaining wires the detailed router took up every net again and passed 580,000 violations and 18 GB within
-# its first pass, so every signal net loses its wires and is routed again from its guides.
+# remaining signal wires the detailed router took up every net again and passed 580,000 violations and 18 GB
+# within its first pass, so every signal net loses its wires and is routed again from its guides, clock nets
+# included. With every clock net's wires kept, it passed 58,000 violations at 60% of its first pass. With only
+# the update unit's merged-record leaf net kept, the router took it up again in its later passes and left it
+# open.
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -verbose
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -285,10 +378,53 @@ read_sdc $::env(SDC)
 read_parasitics $::env(SPEF) $corners
 timing_summary $report_dir routed $corners
 
+# Setup on the new routes
+# The slew repair put two buffers in series on the tracker's move path, and the new routes then took it 17 ps
+# below the estimate that the setup repair had met. Threshold-voltage swaps keep each cell's footprint and pins,
+# so they need no routing. The resizer swaps a cell only with FastRoute open, and any change of its other than
+# a swap of flavour is taken back. It estimates the nets of a swapped cell from placement again, so the
+# extracted parasitics are read once more after each round. The tree's cells are held as in the repair.
+set swaps {}
+foreach object [concat $clock_nets $tree_cells] {
+  $object setDoNotTouch 1
+}
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_slack [tcl::mathfunc::min {*}[lmap corner $corners {
+    get_property [lindex [find_timing_paths -path_delay max -scenes $corner] 0] slack
+  }]]
+  if {$setup_slack >= 0} {
+    break
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin 2 -sequence vt_swap -match_cell_footprint -max_passes 10000 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq $master} {
+      continue
+    }
+    if {[regsub {_(L|R|SL)$} [dict get $masters $name] {}] eq [regsub {_(L|R|SL)$} $master {}]} {
+      dict set swaps $name $master
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    }
+  }
+  read_parasitics $::env(SPEF) $corners
+}
+foreach object [concat $clock_nets $tree_cells] {
+  $object setDoNotTouch 0
+}
+puts "Cells swapped to another flavour for setup after routing: [dict size $swaps]"
+
 # Slew misses after routing
 # The new routes leave a few nets just over the limit. Their drivers take the SLVT flavour of the same size,
 # whose layout differs only in its implant, so that no wire moves. Registers and clock gates keep their cells.
-set swaps {}
+set slew_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
   foreach corner $corners {
@@ -308,12 +444,13 @@ for {set round 1} {$round <= 3} {incr round} {
     replace_cell $cell [lindex [get_lib_cells */${stem}_SL] 0]
     dict set swaps [$inst getName] ${stem}_SL
     incr swapped
+    incr slew_swaps
   }
   if {!$swapped} {
     break
   }
 }
-puts "Drivers swapped to SLVT after routing: [dict size $swaps]"
+puts "Drivers swapped to SLVT after routing: $slew_swaps"
 timing_summary $report_dir final $corners
 set changes [report_changes $block $base_cells $base_count $report_dir/changes.rpt]
 if {$changes > $change_limit} {
@@ -321,7 +458,7 @@ if {$changes > $change_limit} {
 }
 
 # The written database takes the same swaps in a copy of its own, since the extraction has dropped the
-# router's patches from this session.
+# router's patches from this session and FastRoute has taken the wires off the swapped cells' nets.
 if {[dict size $swaps]} {
   set written [odb::dbDatabase_create]
   odb::read_db $written $::env(OUT_DB)

@@ -119,3 +119,14 @@ The worst setup path is still the steering broadcast, from the ingress register 
 ``cfg_addr``. In the first build with the obstructions it had 500 ps of steering logic after the register,
 then 340 ps of repair buffers across the die to the far column. The hot band at the spine's north edge
 remains in the congestion map, lower than before.
+
+Pictures of the build of commit ``0f25cc3``, made by ``make images`` from its databases and kept under
+names of their own beside those of the full build of ``d6796e5``:
+
+.. image:: images/cde_top_placement_units_0f25cc3.png
+
+*Placed top of commit 0f25cc3, with each gate coloured as the register it feeds.*
+
+.. image:: images/cde_top_congestion_0f25cc3.png
+
+*Global-route usage of the top of commit 0f25cc3, as the viewer draws it from the stored route.*

@@ -148,3 +148,15 @@ Not done
 - The routed copy that these figures come from keeps the release routing, so those four nets short to
   the new straps there. No placement, routing, DRC or LVS has been run on the new grid.
 - The figures rest on the slice's abstract and its own run's power, and are estimates.
+
+Top build ``0f25cc3`` on the signed-off slice
+---------------------------------------------
+
+The grid is unchanged in this build. Its sign-off run counted each slice with the 60.15 mW of the slice's
+own run and read 1.16% on VDD (8.13 mV) and 0.90% on VSS (6.27 mV), against 2% for the top.
+
+.. image:: images/cde_top_ir_0f25cc3.png
+
+*VDD drop on M6 over the top build of commit 0f25cc3, from* ``flow/scripts/ir_map.tcl`` *with the sign-off
+run's instance power and 60.15 mW for each slice. The worst nodes are again the slice pin straps at the
+centre of each slice.*

@@ -279,3 +279,30 @@ and taps, without the SRAMs or slices.
      -
      - 0
      - 13,831
+   * - ``cde_top_global_route.rst``, top build of commit 273ce88 (channels closed, density 0.40), global route
+     - top
+     - global route
+     - -52.8
+     - -246.6
+     - -2.7
+     - 1,250 (CUGR wire)
+     -
+     -
+   * - ``post_route_repair.rst``, top build of commit 0f25cc3 on the slice of e89dbb4, sign-off
+     - top
+     - GDS
+     - +16.5
+     - 0
+     - +2.7
+     -
+     - 0 router violations
+     -
+   * - ``cde_slice_eco.rst``, ECO of the slice of e89dbb4 with one clock net held, sign-off
+     - slice
+     - GDS
+     - +0.7
+     - 0
+     - +2.6
+     -
+     - 0 router violations, 1 open net
+     - 13,831

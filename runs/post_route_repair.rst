@@ -198,3 +198,39 @@ net keeps its extracted parasitics. The warnings went, and the same repair then 
 and 242 hold buffers, and reached +12.2 ps of setup in the session.
 
 The stage ends with a setup pass of threshold-voltage swaps on the new routes, as in the slice's stage.
+
+Top build ``0f25cc3`` on the signed-off slice
+---------------------------------------------
+
+The top was built from synthesis with the flow of commit ``0f25cc3`` (channels closed beside the upper row,
+density 0.40, the top's own repair stage) on the views of the signed-off slice of ``e89dbb4``, at 8
+threads. The stage found 732 slew misses and inserted 719 buffers, then 301 hold buffers; the setup repair
+took the last two endpoints from +6.7 to +25.4 ps with five flavour swaps and one buffer, and 2,242 nets
+changed. Routed again from their guides, the detailed router went from 6,439 violations to 653, 322, 2
+and 0. The threshold-voltage pass on the new routes found nothing to swap. Figures from the stages' own
+reports:
+
+========================================== ================ ================ ================
+Figure                                     global route     routed           final
+========================================== ================ ================ ================
+Setup WNS at SS                            -52.8 ps         -26.4 ps         +16.5 ps
+Hold WNS at FF (endpoints)                 -2.7 ps (8)      -6.6 ps (12)     +2.7 ps
+Endpoints under 5 ps of hold slack         56               73               9
+Pins over 120 ps / over 90 ps              829 / 1,916      838 / 1,962      31 / 342
+Worst clock slew at SS                     87.4 ps          65.4 ps          65.4 ps
+Router violations                                           2 (see below)    0
+========================================== ================ ================ ================
+
+Routing again from the old guides kept the repair: the top ends with setup met at every corner and no
+hold miss, where the stage of ``ae1a875`` ended at -92.7 ps and -18.9 ps. The first detailed route ended at
+two markers on ``in_data[51]``, whose pin stands over a channel; the stage removes the obstructions once every
+net has its guides, and its route ended clean.
+
+Thirty of the 31 pins still over 120 ps lie on ``in_data`` nets, at the ports and at the hold and repair
+buffers that the ports drive at the spine's north edge. In the extracted ``final.spef`` a north net that runs
+straight down M7 reads about 10 fF and 1.2 kohm, but these read 27 to 34 fF and 2.3 to 4.0 kohm. Their
+guides run down M3 or M5 in a band just inside a slice's edge beside a channel (``in_data[21]`` on M3 at
+x = 357 um, ``in_data[76]`` on M5 at x = 344 um). The slice's abstract obstructs M2 to M6 from 1.08 to
+165.24 um of its 166.32 um width, so its core margin stays free on every layer, and the channel obstructions
+end at the slices' edges, which leaves those 1.08 um bands open to the global router. Extending
+the obstructions over that band is the next change; it needs the top built again from its power stage.

@@ -35,25 +35,29 @@ cde_top,bench_burst_delay_many,162
 cde_top,bench_burst_delay_one,15
 cde_top,bench_burst_delay_three,162
 cde_top,bench_burst_delay_two,15
-cde_top,bench_cycles,5513
+cde_top,bench_busy_publish_cycles,27
+cde_top,bench_close_tokens,6
+cde_top,bench_cycles,5512
 cde_top,bench_drain_beat_pct,100
 cde_top,bench_latency_cycles,16
+cde_top,bench_move_publish_cycles,18
 cde_top,bench_status_reads_dropped,20
 cde_top,bench_status_replies_kept,12
+cde_top,bench_stream_publish_cycles,19
 cde_top,bench_workload_cycles,5029
-cde_top,bench_workload_end_ns,5004.6
-cde_top,bench_workload_start_ns,257.2
-cde_top,cell_area_um2,3692.53
+cde_top,bench_workload_end_ns,5003.7
+cde_top,bench_workload_start_ns,256.3
+cde_top,cell_area_um2,3792.32
 cde_top,core_area_um2,136618
 cde_top,die_area_um2,138317
 cde_top,excepted_endpoints,380
 cde_top,exceptions,16
-cde_top,hold_slack_ns,-0.023594
+cde_top,hold_slack_ns,0.002661
 cde_top,max_delays_ns,14.143
 cde_top,multicycles,19
 cde_top,period_ns,0.943
-cde_top,power_mw,369.575
-cde_top,setup_slack_ns,-0.076442
+cde_top,power_mw,370.663
+cde_top,setup_slack_ns,0.016487
 cde_top,synth_cells,12773
 cde_top,timed_endpoints,19676
-cde_top,wire_length_um,564666
+cde_top,wire_length_um,505311

@@ -12,15 +12,17 @@ merges their output onto egress with a sequence number for each channel.
 
 ![cde_top after routing](doc/images/cde_top_final.png)
 
-*cde_top after routing, from the build of commit `d6796e5`. Six slices stand in two rows facing the routed
+*cde_top after routing, from the build of commit `0f25cc3`. Six slices stand in two rows facing the routed
 spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with their spans in
 microns.*
 
 **Status: not signed off as a whole.** The slice `cde_slice` gives SIGNOFF PASS (slice build of commit
-`e89dbb4`). The top `cde_top` does not: its routed build misses setup, hold and data slew, and was built on
-the slice views of an older slice. The stepping-B ECO of the slice misses setup by 7.8 ps and the clock-pin
-slew at TT by 0.3 ps, and the top's ECO has not been run. What fails stands in `signoff/pending` with its
-figure, and the open items below say why.
+`e89dbb4`). The top `cde_top`, built at commit `0f25cc3` on that slice, meets setup and hold at every
+corner in its sign-off run, and its clock slew and IR drop pass, but 31 pins on `in_data` nets stay over
+the 120 ps data slew and one port register stands 9.3 ps outside the skew bound. Flat timing misses setup
+by 9.6 ps at SS on three paths from the top into slice 0. The stepping-B ECO of the slice and the top's
+ECO are not signed off. What fails stands in `signoff/pending` with its figure, and the open items below
+say why.
 
 ## Targets and results
 
@@ -30,17 +32,22 @@ Figures name the run that made them. These runs stand behind this table:
   repair stage and the slew stage after detailed routing (`runs/post_route_repair.rst`), then
   `signoff run signoff/cde_slice.toml --record` (SIGNOFF PASS), `make checks-slice` and the scan shift
   simulation of its final netlist.
-- **Top build `ae1a875`:** the top built from synthesis with the new power grid, clock tree and pin
-  placement, through the repair stage, on the slice views of the full build of `d6796e5`, then its
-  sign-off run and `make checks-top` with the slice of `e89dbb4` in place. LVS and the macro check fail on that mismatch, since
-  the top's GDS holds the older slice.
-- **Slice ECO on `e89dbb4`:** `make eco-slice eco-slice-views` on that slice, then its sign-off run
-  (`runs/cde_slice_eco.rst`).
+- **Top build `0f25cc3`:** the top built from synthesis with the flow of commit `0f25cc3` (routing
+  obstructions beside the upper row of slices, placement density 0.40 and the top's own repair stage) on
+  the views of the signed-off slice of `e89dbb4`, then `signoff run signoff/cde_top.toml --record`,
+  `make checks-top`, `make flat-timing` and the scan shift simulation (`runs/post_route_repair.rst`,
+  `runs/cde_top_global_route.rst`).
+- **Slice ECO on `e89dbb4` with one clock net held:** `make eco-slice eco-slice-views` on that slice with a
+  version of `eco/eco.tcl` that held the wires of one clock leaf net through the reroute and fed the SRAM
+  clock rail a second time, then `signoff run signoff/cde_slice_eco.toml` and `make checks-slice-eco`
+  (`runs/cde_slice_eco.rst`). The script has since gone back to routing every net again and gained a setup
+  pass of flavour swaps after routing; that version has not run in one piece.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
   (`runs/signoff_release.rst`). Rows that name it were not rerun since: power and the cell counts of the
   whole.
 
-The function rows come from `make function` at commit `e26c80f`, run again by the landing checks. The SRAM has a typical-only Liberty view
+The figure sheet `doc/figures.rst` was generated from the runs above by `scripts/figures.py`; its top ECO
+column reads "not run". The function rows come from `make function` at commit `e26c80f`, run again by the landing checks. The SRAM has a typical-only Liberty view
 with a 10% derate, so every figure that includes it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -62,26 +69,26 @@ with a 10% derate, so every figure that includes it is an estimate.
 | Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.0%, 8.6% | slice build `e89dbb4`, `hold_buffers`, `slvt_share` |
 | Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 166.32 x 83.16 um, 13,831 um2 | slice build `e89dbb4`, `outline`, sign-off goals |
 | Slice cells (synthesis) | planned 26,000 | 32,697 | slice build `e89dbb4`, sign-off `synth_cells` |
-| Slice ECO setup at SS | WNS at least 0 | -7.8 ps (2 endpoints, the tracker's move path) | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
-| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | passes; +3.7 ps at FF in the ECO's own report | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
-| Slice ECO data slew | 90 ps | 0 pins over | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml`, `data_slew` |
-| Slice ECO clock-pin slew at TT | 60 ps | 60.3 ps (3 of 5,493 pins) | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
-| Slice ECO changes | at most 3% of instances, no new flops | 417 (372 added, 45 resized), 1.02%; frozen, equivalence and LVS pass | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
-| Slice ECO IR drop, routing, DRC | 1% per rail; clean | VSS 1.03% (7.2 mV, base 0.91%), VDD passes; routing and DRC pass | slice ECO on `e89dbb4`, sign-off run of `signoff/cde_slice_eco.toml` |
-| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all shift in `d6796e5` | `scripts/scan_shift/run.sh` on the final netlists |
-| Top setup at SS, routed | WNS at least 0 | -92.3 ps (23 endpoints, ingress register into the slices); outputs -92.7 ps (`eg_data[106]`). The repair stage reached +20.0 ps before routing every net again | top build `ae1a875`, sign-off run; `runs/post_route_repair.rst` |
-| Top hold at TT / FF, routed | WNS at least 0 | -8.9 ps (17 endpoints) / -18.9 ps (97, scan inputs of the column merge registers). The repair stage reached +10.0 ps before routing again | top build `ae1a875`, sign-off run; `runs/post_route_repair.rst` |
-| Top data slew | 120 ps | 871 pins over at SS (worst 631 ps on `eg_data[106]`, an 86 um run from a port buffer in the spine to the north edge) | top build `ae1a875`, sign-off run |
-| Top clock slew at every tree pin | 90 ps, and 60 ps at clock pins at TT | 72.4 ps at TT at `merge.column[2].data[66]` (8 of 4,392 pins over 60); 95.4 ps worst at SS in the stage's report; port-register skew 47.9 ps against 47.2 (4 of 403) | top build `ae1a875`, sign-off run |
-| Top router violations, DRC, LVS | 0, clean | routing passes; LVS stops because the top's GDS holds the slice of `d6796e5`, not the signed-off one | top build `ae1a875`, sign-off run |
-| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS. Top 0.90% (VDD) and 1.10% (VSS) with the new grid in the regridded routed top of `d6796e5`; the top build `ae1a875` reads 0.57% and 0.59%, but without the slices' current, since sign-off takes it from a slice run that has judged the GDS in the top, and the top holds the older slice | slice build `e89dbb4`; `runs/cde_top_power_grid.rst`; top build `ae1a875`, sign-off run |
-| Top cells | about 14,000 | 12,773 synthesized, 19,464 placed, 25,455 routed, without taps | full build `d6796e5` |
+| Slice ECO setup at SS | WNS at least 0 | +0.7 ps (-7.8 in the run before; the swaps after routing, since added, were tried only on that run's database, where they gave +2.2) | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
+| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +2.6 ps at FF | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
+| Slice ECO data slew | 90 ps | 0 pins over | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst`, `data_slew` |
+| Slice ECO clock-pin slew at TT | 60 ps | 62.4 ps (9 of 5,493 pins, on the held net's partial parasitics); 60.3 ps in the run before, with every net routed again | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
+| Slice ECO changes | at most 3% of instances, no new flops | 414, 1.02% by the ECO's count; 432 by sign-off's (372 added, 42 resized, 18 moved); frozen and equivalence pass | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
+| Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | VSS 0.58% and VDD 0.69% with the rail feed; DRC passes; the held clock net `clknet_4_15_0_update.merged_clock` is left open, so routing, parasitics and LVS fail | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
+| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all shift in `0f25cc3` | `scripts/scan_shift/run.sh` on the final netlists |
+| Top setup, routed | WNS at least 0 at every corner and mode | +16.5 ps at SS, +160.6 at TT, +225.1 at FF in functional mode | top build `0f25cc3`, sign-off run |
+| Top hold at SS / TT / FF, routed | WNS at least 0 | +17.1 / +9.2 / +2.7 ps; 9 endpoints under 5 ps in the final stage's report | top build `0f25cc3`, sign-off run |
+| Top data slew | 120 ps | 31 pins over at SS (worst 220 ps at `hold28213/A`), 18 at TT, 16 at FF, all but one on `in_data` nets whose routes run down a slice's free margin beside a channel; 342 pins on 169 nets over 90 ps at SS | top build `0f25cc3`, sign-off run and `data_slew`; `runs/post_route_repair.rst` |
+| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 65.4 ps worst at SS, clock pins pass at TT; `egress.eg_data[14]` is 56.5 ps from the mean against 47.2 (1 of 404 port registers) | top build `0f25cc3`, sign-off run and `clock_slew` |
+| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (282,598 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | top build `0f25cc3`, sign-off run |
+| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | slice build `e89dbb4`, top build `0f25cc3`, sign-off runs |
+| Top cells | about 14,000 | 12,773 synthesized, 26,264 in the final layout | top build `0f25cc3`, sign-off `synth_cells` and `placed_cells` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
-| Top power | none set | 369.6 mW at TT, with 60.0 mW for each slice | full build `d6796e5` |
-| Flat timing, setup at SS | WNS at least 0 | inside slices +15.6 ps, slice to top +39.0, top to slice -135.6 (32 endpoints), inside the top -41.4 (1), ports -94.7 (13) | top build `ae1a875` with the slice of `e89dbb4`, `make flat-timing` |
-| Flat timing, hold at FF | WNS at least 0 | inside slices +5.4 ps, slice to top -9.6 (2), top to slice -20.9 (20), inside the top -18.9 (89); at TT inside the top -8.9 (17) | top build `ae1a875` with the slice of `e89dbb4`, `make flat-timing` |
-| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `ae1a875`, `channels` |
-| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 6.5%, 8.4% | top build `ae1a875`, final stage report |
+| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | top build `0f25cc3`, sign-off run |
+| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +36.5, top to slice -9.6 (3 endpoints, the ingress register into slice 0's configuration), inside the top +151.9; ports -54.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | top build `0f25cc3` with the slice of `e89dbb4`, `make flat-timing` |
+| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +37.6, top to slice +9.1, inside the top +2.7; SS and TT pass | top build `0f25cc3` with the slice of `e89dbb4`, `make flat-timing` |
+| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `0f25cc3`, `channels` |
+| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 6.57%, 5.2% | top build `0f25cc3`, `hold_buffers`, `slvt_share` |
 
 ## Layout of the repository
 
@@ -133,41 +140,33 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 
 What is not met stands in `signoff/pending` with its figure.
 
-- The top has not been rebuilt on the signed-off slice. Its build of commit `ae1a875` used the slice views
-  of `d6796e5`, so its LVS and macro checks fail on the slice's layout, and its timing at the slice pins
-  rests on the older views.
-- At the top, the repair stage's full reroute undoes its repair. On the extracted routes it reached
-  +20.0 ps of setup and +10.0 ps of hold and fixed all 1,175 slew misses; CUGR then routed every net again
-  from new guides, clock nets included, and the final top misses setup by 92.3 ps, hold by 18.9 ps at FF
-  and slew at 871 pins, with a worst clock slew of 95.4 ps (`runs/post_route_repair.rst`). The stage must
-  route only the changed nets and keep the rest. A detailed route over kept wires diverged on the slice
-  each time a net had changed (982,000 violations halfway through the first pass), while the same route of
-  an unchanged slice stood at 104 violations after that pass, so the divergence comes from the changed
-  nets, and its cause is not yet found.
-- The north nets from the top's spine cross the upper row of slices to the north edge, and their port
-  buffers stand in the spine: `eg_data[106]` reads 631 ps of slew over its 86 um run. They need drivers
-  sized for that run, or buffers at the north edge.
-- The steering broadcast from the ingress register into the slices misses setup by up to 92.3 ps at the
-  top. The repair reached +20.0 ps on it before routing again; a copy of the register for each column is
-  the RTL change to weigh if that does not hold.
-- The stepping-B ECO of the slice misses setup by 7.8 ps on the tracker's move path, after slew buffers
-  took 21.6 ps from it, the clock-pin slew at TT by 0.3 ps, because it routes the clock nets again, and
-  the VSS drop by 0.03% (`runs/cde_slice_eco.rst`). Routing, DRC, LVS, equivalence and the frozen items
-  pass, with 1.02% of the cells changed. The top's ECO and the ECO hand-off have not been run, since the
-  top's base is not closed.
-- Flat timing reads the top into the slices 43 ps worse than the top on the slice's views (-135.6 against
-  -92.3 ps at SS). The views come from the signed-off slice while the top was repaired on the older
-  slice's views; the difference has not been traced path by path yet.
+- Top data slew: 31 pins stay over 120 ps at SS, 30 of them on `in_data` nets, at the ports and at the hold
+  and repair buffers that they drive at the spine's north edge. Those nets' guides run down M3 or M5 in the
+  1.08 um margin that the slice's abstract leaves free beside a channel, and read 27 to 34 fF and 2.3 to
+  4.0 kohm against about 10 fF and 1.2 kohm straight down M7 (`runs/post_route_repair.rst`). The next build
+  extends the channel obstructions over those margins, from the top's power stage onwards.
+- Top port-register skew: `egress.eg_data[14]` is clocked 56.5 ps before the mean at SS against a bound of
+  47.2 ps (1 of 404 port registers).
+- Flat timing misses setup by 9.6 ps at SS on three paths from the ingress register into slice 0's
+  configuration registers, while the top on the slice's views meets it with +16.5 ps. The difference lies
+  in how the view's setup at `cfg_addr` compares with the flat path through the slice's input buffers and
+  clock tree, and has not been traced path by path. Hold passes flat at every corner.
+- A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
+  3,241 changed nets: 185,000 violations at 20% of the first pass; the slice ECO with every clock net kept:
+  58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides. The top
+  keeps its repair because those guides are CUGR's for every net that the repair left alone.
+- The stepping-B ECO of the slice is not signed off. Its last run held one clock leaf net's wires, and the
+  router left that net open; the script has gone back to routing every net again, with a second feed for
+  an SRAM clock rail (VSS 0.58%) and flavour swaps for setup after routing, and has not run in one piece.
+  The clock-pin slew at TT (60.3 ps with every net routed again, against 60) has no ECO fix yet, since its
+  net is a leaf of the frozen tree (`runs/cde_slice_eco.rst`).
+- The top's ECO, the ECO hand-off and a release run of `make signoff` from an empty folder have not been run
+  on these builds.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
 - The steady-stream bench case bounds another channel's wait only while the streaming channel sometimes
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
-- The east slices were clocked up to 190 ps after the top's register mean with the new tree at global
-  route of `910d253` (120 ps before). In flat timing of the top build `ae1a875`, paths from the slices
-  to the top keep +39.0 ps of setup at SS and miss hold by 9.6 ps at FF (2 endpoints).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
-- The figure sheet `doc/figures.rst` was generated from the runs above. Its top power (10.2 mW) and IR
-  drop (0.59%) leave out the slices, for the reason in the IR row, and its top ECO column is not run.
 - The design as a whole is not signed off. The slice alone gives SIGNOFF PASS.
