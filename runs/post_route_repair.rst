@@ -232,5 +232,23 @@ straight down M7 reads about 10 fF and 1.2 kohm, but these read 27 to 34 fF and 
 guides run down M3 or M5 in a band just inside a slice's edge beside a channel (``in_data[21]`` on M3 at
 x = 357 um, ``in_data[76]`` on M5 at x = 344 um). The slice's abstract obstructs M2 to M6 from 1.08 to
 165.24 um of its 166.32 um width, so its core margin stays free on every layer, and the channel obstructions
-end at the slices' edges, which leaves those 1.08 um bands open to the global router. Extending
-the obstructions over that band is the next change; it needs the top built again from its power stage.
+end at the slices' edges, which leaves those 1.08 um bands open to the global router.
+
+The obstructions now take in that margin of the slices beside each channel and side margin. The change was
+judged at global route: the clock-tree database of this build had its obstructions replaced by the wider
+ones (placement does not see routing obstructions) and went through the top's global-route stage. We
+counted the north nets with more than 20 um of vertical guides below M7 over the upper row:
+
+================================================= ============================
+Database                                          North nets on M3 to M6
+================================================= ============================
+Global route of this build                        5 (``in_data[43]``, ``[55]``,
+                                                  ``[80]``, ``[91]``,
+                                                  ``eg_data[255]``)
+Final, after the repair stage's FastRoute update  29, all ``in_data``
+Global route with the wider obstructions          0
+================================================= ============================
+
+With the wider obstructions the global route read a CUGR wire overflow of 1,180 (1,250 before), setup
+-52.8 ps at SS as before, hold -6.6 ps at FF (-2.7 before) and 794 pins over 120 ps (829). The top has not
+been built through detailed routing with them.

@@ -136,7 +136,12 @@ set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 set margin $core_x
 set upper_bottom $upper_row
-set boxes [list [list 0 $upper_bottom $margin $height] [list [expr {$width - $margin}] $upper_bottom $width $height]]
+# The slice's abstract leaves its own 1.08 um core margin free on every layer, and in_data nets went down M3 and
+# M5 there beside a channel (in_data[21], 27.5 fF and 3.9 kohm, 220 ps at its hold buffer), so each
+# obstruction takes in that margin of the slices beside it as well.
+set band 1.08
+set boxes [list [list 0 $upper_bottom [expr {$margin + $band}] $height] \
+  [list [expr {$width - $margin - $band}] $upper_bottom $width $height]]
 set upper {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [[$inst getBBox] yMin]] > $height / 2} {
@@ -145,7 +150,8 @@ foreach inst [$block getInsts] {
 }
 set upper [lsort -real -index 0 $upper]
 for {set i 1} {$i < [llength $upper]} {incr i} {
-  lappend boxes [list [lindex $upper [expr {$i - 1}] 1] $upper_bottom [lindex $upper $i 0] $height]
+  lappend boxes [list [expr {[lindex $upper [expr {$i - 1}] 1] - $band}] $upper_bottom \
+    [expr {[lindex $upper $i 0] + $band}] $height]
 }
 set closed 0
 foreach box $boxes {

@@ -143,8 +143,10 @@ What is not met stands in `signoff/pending` with its figure.
 - Top data slew: 31 pins stay over 120 ps at SS, 30 of them on `in_data` nets, at the ports and at the hold
   and repair buffers that they drive at the spine's north edge. Those nets' guides run down M3 or M5 in the
   1.08 um margin that the slice's abstract leaves free beside a channel, and read 27 to 34 fF and 2.3 to
-  4.0 kohm against about 10 fF and 1.2 kohm straight down M7 (`runs/post_route_repair.rst`). The next build
-  extends the channel obstructions over those margins, from the top's power stage onwards.
+  4.0 kohm against about 10 fF and 1.2 kohm straight down M7 (`runs/post_route_repair.rst`). The flow now
+  extends the channel obstructions over those margins. Judged at global route, no north net keeps a long
+  vertical guide below M7 with them, against 29 after the repair stage of build `0f25cc3`; the top has not
+  been built through detailed routing with them.
 - Top port-register skew: `egress.eg_data[14]` is clocked 56.5 ps before the mean at SS against a bound of
   47.2 ps (1 of 404 port registers).
 - Flat timing misses setup by 9.6 ps at SS on three paths from the ingress register into slice 0's
