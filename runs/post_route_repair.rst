@@ -252,3 +252,28 @@ Global route with the wider obstructions          0
 With the wider obstructions the global route read a CUGR wire overflow of 1,180 (1,250 before), setup
 -52.8 ps at SS as before, hold -6.6 ps at FF (-2.7 before) and 794 pins over 120 ps (829). The top has not
 been built through detailed routing with them.
+
+Flat timing against the slice's views
+-------------------------------------
+
+Flat timing of this build misses setup by 9.6 ps at SS on three paths from ``ingress.ingress_data[102]``
+into slice 0's ``config_unit.command_address``, while the top's sign-off on the slice's views meets the same
+path, to ``slice[0].core/cfg_addr[0]``, with +16.5 ps. Both read the same arrival at the slice pin and at its
+clock pin, and the same uncertainty and pessimism removal:
+
+============================================ ============== ==============
+Path to ``slice[0].core/cfg_addr[0]`` at SS  view           flat
+============================================ ============== ==============
+Data arrival at ``cfg_addr[0]``              1,224.0 ps     1,224.1 ps
+Clock at ``slice[0].core/core_clk``          1,128.2 ps     1,128.4 ps
+Uncertainty, pessimism removed               -28.0, +18.4   -28.0, +18.4
+Inside the slice                             setup -121.9   clock 216.6, data 106.1, setup 14.8,
+                                                            so -95.7
+Slack                                        +16.5 ps       -9.6 ps
+============================================ ============== ==============
+
+The whole difference, 26.2 ps, lies in the view's setup arc at ``cfg_addr[0]``. Flat timing applies the
+SDC's derates inside the slice (clock early at 0.95, data late at 1.05), which on 228 ps of clock and 101 ps
+of data come to about 16 ps. It also sees the pin's real 35 ps input slew, where the view was written with
+the inputs undriven, which may account for the other 10 ps. We have not checked that, nor whether the other
+paths into the slices differ in the same way.
