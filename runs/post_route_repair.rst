@@ -274,6 +274,9 @@ Slack                                        +16.5 ps       -9.6 ps
 
 The whole difference, 26.2 ps, lies in the view's setup arc at ``cfg_addr[0]``. Flat timing applies the
 SDC's derates inside the slice (clock early at 0.95, data late at 1.05), which on 228 ps of clock and 101 ps
-of data come to about 16 ps, if the view leaves them out. It also sees the pin's real 35 ps input slew, where the view was written with
-the inputs undriven, which may account for the other 10 ps. We have checked neither, nor whether the other
-paths into the slices differ in the same way.
+of data come to about 16 ps. The view leaves them out: a slow view written from the same database with every
+derate set to 1.0 came out identical to the delivered one, line for line. The view's setup arc is also a
+single value, whatever the input slew, while flat timing sees the pin's real 35 ps, which may account for the
+other 10 ps; that has not been checked, nor whether the other paths into the slices differ in the same way.
+So the top on the slice's views is optimistic at the slice pins by the derates inside the slice, and flat
+timing is the reference there.

@@ -151,9 +151,10 @@ What is not met stands in `signoff/pending` with its figure.
   47.2 ps (1 of 404 port registers).
 - Flat timing misses setup by 9.6 ps at SS on three paths from the ingress register into slice 0's
   configuration registers, while the top on the slice's views meets it with +16.5 ps. Traced on one path,
-  the 26.2 ps lie wholly in the view's setup arc at `cfg_addr[0]`. The SDC's derates inside the slice
-  come to about 16 ps of it if the view leaves them out, and the pin's real input slew may be the rest; neither
-  has been checked (`runs/post_route_repair.rst`). Hold passes flat at every corner.
+  the 26.2 ps lie wholly in the view's setup arc at `cfg_addr[0]`. The views leave out the SDC's derates
+  inside the slice (a view written with every derate at 1.0 is identical), which come to about 16 ps here,
+  and the arc is a single value whatever the pin's input slew (`runs/post_route_repair.rst`). The top on the
+  views is thus optimistic at the slice pins, and flat timing is the reference there. Hold passes flat at every corner.
 - A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
   3,241 changed nets: 185,000 violations at 20% of the first pass; the slice ECO with every clock net kept:
   58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides. The top
