@@ -139,6 +139,21 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ts_clk]
 
 if {$::sdc_mode eq "flow"} {
+  # Slice inputs
+  # The slices' timing views leave out the slice's own derates, and their setup arcs take no input slew. On the
+  # top build of flow 0f25cc3, flat timing read the worst path into slice 0 26.2 ps worse than the top on the
+  # views did (-9.6 against +16.5 ps at SS). The flow therefore times the slices' inputs with 30 ps more setup
+  # uncertainty at the slices' clock pins. A pin's own uncertainty replaces the clock's, so its hold
+  # uncertainty is set there too.
+  set slice_clock_pins {}
+  foreach slice [get_cells -quiet -filter "ref_name == cde_slice" *] {
+    lappend slice_clock_pins [get_full_name $slice]/core_clk
+  }
+  if {[llength $slice_clock_pins]} {
+    set_clock_uncertainty -setup 58 [get_pins $slice_clock_pins]
+    set_clock_uncertainty -hold 5 [get_pins $slice_clock_pins]
+  }
+
   # The test controls also reach the ts_clk flops. Held in func mode and timed at the 10 ns shift clock in
   # shift mode, they get ten core_clk periods here, as on their other paths.
   set_max_delay [expr {10 * $core_period}] -ignore_clock_latency -from $test_inputs -to [get_clocks ts_clk]

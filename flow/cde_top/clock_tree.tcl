@@ -36,6 +36,52 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Registers on branch nets
+# The builder left egress.eg_data[14] alone on a branch net of the egress head tree, beside five leaf buffers.
+# It was clocked about 30 ps before the rest of that tree at SS, and at sign-off 56.5 ps before the mean of the
+# port registers, against a bound of 47.2. A register on a tree net that also drives two or more tree buffers
+# moves to the output of the nearest of them.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $buffers] < 2} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach buffer $buffers {
+      lassign [[$buffer findITerm Y] getAvgXY] found bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts "[[$iterm getInst] getName] moved from [$net getName] to [[[$best findITerm Y] getNet] getName]"
+    incr moved
+  }
+}
+puts "Registers moved off branch nets: $moved"
+
 # Long tree nets
 # The builder sizes a buffer for its load, not for its wire. One BUFx8 leaf drove a clock gate and two
 # registers across 97 um at 100.7 ps of slew, so every tree buffer whose net spans more than 50 um becomes a
