@@ -157,6 +157,32 @@ estimate_parasitics -placement
 read_parasitics $base_spef $corners
 timing_summary $report_dir base $corners
 
+# Clock nets near the clock-pin slew bar
+# Routed again, the update unit's merged-record leaf net read 60.3 ps at TT at sign-off, against 60 ps and
+# 58.4 ps in the base, and its wires could not be held through the new route. A clock net whose worst input
+# slew on the base's parasitics is over 55 ps (the worst corner's, against the SDC's 90 ps) is routed with
+# double spacing instead, which takes coupling capacitance off it and leaves the tree's cells as they are.
+set spaced_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {[$iterm isInputSignal] && $pin ne ""} {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst > 55} {
+    lappend spaced_clock_nets $net
+    puts [format "Clock net %s, worst input slew %.1f ps on the base, gets double spacing" [$net getName] $worst]
+  }
+}
+
 # Frozen parts
 # The clock nets and the buffers and inverters of the tree are held. Registers, clock gates and macros can't
 # be held, because that also bars buffers ahead of their data pins, so no sequential cell may take another size.
@@ -351,6 +377,11 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+create_ndr -name eco_clock_spacing -spacing {*2} -width {*1}
+set clock_spacing [$block findNonDefaultRule eco_clock_spacing]
+foreach net $spaced_clock_nets {
+  $net setNonDefaultRule $clock_spacing
 }
 global_connect
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
