@@ -113,7 +113,11 @@ corner to a session, because a session with several corners loaded gives every v
 output. They are written from constraints without a driving cell on any input, so the arcs of an
 input hold nothing of an outside driver, and the chip's own driver and wire must be added to them.
 Input setup and hold are single values taken with a sharp input edge, and output delays are tables
-over the load. The constraints are written from a timing session on the final layout, so every port
+over the load. The models hold none of the constraints' derates: a slice view written with every derate
+at 1.0 was identical. A path into a slice timed on its view therefore read 26.2 ps better at SS than flat
+timing did, on the top build of flow commit 0f25cc3, and the top's flow times the slices' inputs with
+30 ps more setup uncertainty at their clock pins to cover it. A chip that times the top on its views
+should leave a like margin at the top's inputs, or time the paths flat. The constraints are written from a timing session on the final layout, so every port
 budget stands as a number. Those of stepping B carry its 10 ps of hold uncertainty and its 90 ps
 data slew limit.
 

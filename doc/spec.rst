@@ -849,7 +849,10 @@ routed timing must confirm that its broadcast fits in the rest. Scan inputs
 come straight from the top's pins and take 40%, as the top's own scan ports do. The test controls
 keep 80%, since both modes hold them by case analysis. The output budget only has to reach the
 column merge register beside the slice. The flat timing script checks the paths across the
-boundary with the real wires.
+boundary with the real wires. The slice's timing views leave out its own derates, and their setup
+arcs take no input slew, so a path into a slice read 26.2 ps better on the views than flat. The top's
+flow therefore times the slices' inputs with 58 ps of setup uncertainty at the slices' clock pins,
+30 ps over the clock's, while sign-off and flat timing keep 28 ps.
 
 Slew and hold for the ECO
 -------------------------
