@@ -33,6 +33,7 @@ step checks-slice-eco make --no-print-directory checks-slice-eco
 step checks-top-eco make --no-print-directory checks-top-eco
 step check-faults make --no-print-directory check-faults
 step flat-timing make --no-print-directory flat-timing
+step flat-timing-eco make --no-print-directory flat-timing-eco
 step scan-shift-slice bash scripts/scan_shift/run.sh cde_slice build/cde_slice/final.odb
 step scan-shift-top bash scripts/scan_shift/run.sh cde_top build/cde_top/final.odb build/cde_slice/final.odb
 step four-state make --no-print-directory four-state

@@ -1,6 +1,9 @@
-# Flat timing across the hierarchy
+# Flat timing across the hierarchy, of the base and of stepping B
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-eco
 
 flat-timing: build/cde_top/final.odb build/cde_slice/final.odb
-	bash scripts/flat_timing/run.sh
+	bash scripts/flat_timing/run.sh base
+
+flat-timing-eco: build/cde_top_eco/final.odb build/cde_slice_eco/final.odb
+	bash scripts/flat_timing/run.sh eco

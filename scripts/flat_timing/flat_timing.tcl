@@ -3,6 +3,10 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set work $::env(FLAT_WORK)
+# Build folders of the two levels and the folder of the top's mode constraints: the base's, or the ECO's
+set top_dir $::env(FLAT_TOP)
+set slice_dir $::env(FLAT_SLICE)
+set sdc_dir $::env(FLAT_SDC_DIR)
 set started [clock seconds]
 sta::set_thread_count 4
 
@@ -71,21 +75,21 @@ foreach slice $slices {
 # FLAT_TIMING_WITHOUT_TOP_SPEF=1 lets a development run go ahead before the top is routed. run.sh never sets it.
 # read_spef -path takes the plain hierarchical name (slice[0].core), not the Verilog escape.
 set without_top_spef [expr {[info exists ::env(FLAT_TIMING_WITHOUT_TOP_SPEF)] && $::env(FLAT_TIMING_WITHOUT_TOP_SPEF)}]
-if {[file exists build/cde_top/final.spef]} {
-  read_spef build/cde_top/final.spef
+if {[file exists $top_dir/final.spef]} {
+  read_spef $top_dir/final.spef
 } elseif {$without_top_spef} {
-  puts "Development run: build/cde_top/final.spef is missing, so the top's own nets have no parasitics."
+  puts "Development run: $top_dir/final.spef is missing, so the top's own nets have no parasitics."
 } else {
-  error "build/cde_top/final.spef is missing"
+  error "$top_dir/final.spef is missing"
 }
 foreach name $slice_names {
-  read_spef -path $name build/cde_slice/final.spef
+  read_spef -path $name $slice_dir/final.spef
 }
 puts "Parasitics read after [expr {[clock seconds] - $started}] s"
 
 # Constraints
 set ::clock_tree_built 1
-read_sdc constraints/cde_top_${mode}.sdc
+read_sdc $sdc_dir/cde_top_${mode}.sdc
 
 # The slice's own SDC derates its SRAMs by 10%, since they have a typical view only. The top's SDC sees no
 # SRAM, so the same derate is set here for the slices' copies.
@@ -271,9 +275,9 @@ set report_file $work/${corner}_${mode}.rpt
 set report [open $report_file w]
 puts $report "Flat timing of cde_top, $corner corner, $mode mode"
 puts $report ""
-puts $report "Slices: [join $slice_names {, }], each with build/cde_slice/final.spef"
-if {[file exists build/cde_top/final.spef]} {
-  puts $report "Top: build/cde_top/final.spef"
+puts $report "Slices: [join $slice_names {, }], each with $slice_dir/final.spef"
+if {[file exists $top_dir/final.spef]} {
+  puts $report "Top: $top_dir/final.spef"
 } else {
   puts $report "Top: no SPEF (development run)"
 }

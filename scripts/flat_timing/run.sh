@@ -1,27 +1,36 @@
 #!/bin/bash
-# Flat timing of cde_top and its slices from their final databases: ./scripts/flat_timing/run.sh
+# Flat timing of cde_top and its slices from their final databases: ./scripts/flat_timing/run.sh [base | eco]
 
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 cd "$here/../.."
-work=build/flat_timing
+# The base by default; 'eco' times stepping B from the ECO databases and constraints.
+case "${1:-base}" in
+  base)
+    top=build/cde_top; slice=build/cde_slice; sdc_dir=constraints; work=build/flat_timing ;;
+  eco)
+    top=build/cde_top_eco; slice=build/cde_slice_eco; sdc_dir=eco; work=build/flat_timing_eco ;;
+  *)
+    echo "flat timing FAIL: unknown stepping '$1' (base or eco)" >&2
+    exit 1 ;;
+esac
 mkdir -p "$work"
 
 # Sign-off runs always read the top's SPEF.
 unset FLAT_TIMING_WITHOUT_TOP_SPEF
 
 # Inputs
-for file in build/cde_top/final.odb build/cde_top/final.spef build/cde_slice/final.odb build/cde_slice/final.spef \
-            constraints/cde_top_func.sdc constraints/cde_top_shift.sdc; do
+for file in $top/final.odb $top/final.spef $slice/final.odb $slice/final.spef \
+            $sdc_dir/cde_top_func.sdc $sdc_dir/cde_top_shift.sdc; do
   if [ ! -f "$file" ]; then
     echo "flat timing FAIL: $file is missing" >&2
     exit 1
   fi
 done
-for level in cde_top cde_slice; do
-  if [ "build/$level/final.spef" -ot "build/$level/final.odb" ]; then
-    echo "flat timing FAIL: build/$level/final.spef is older than its database" >&2
+for dir in $top $slice; do
+  if [ "$dir/final.spef" -ot "$dir/final.odb" ]; then
+    echo "flat timing FAIL: $dir/final.spef is older than its database" >&2
     exit 1
   fi
 done
@@ -32,9 +41,10 @@ fi
 
 # Netlists
 for level in cde_top cde_slice; do
-  if ! FLAT_DB=build/$level/final.odb FLAT_NETLIST=$work/$level.v \
+  if [ $level = cde_top ]; then dir=$top; else dir=$slice; fi
+  if ! FLAT_DB=$dir/final.odb FLAT_NETLIST=$work/$level.v \
        openroad -no_init -threads 1 -exit "$here/netlist.tcl" > "$work/${level}_netlist.log" 2>&1; then
-    echo "flat timing FAIL: write_verilog failed on build/$level/final.odb, see $work/${level}_netlist.log" >&2
+    echo "flat timing FAIL: write_verilog failed on $dir/final.odb, see $work/${level}_netlist.log" >&2
     exit 1
   fi
 done
@@ -46,7 +56,7 @@ for corner in slow typical fast; do
   for mode in func shift; do
     log=$work/${corner}_${mode}.log
     start=$SECONDS
-    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_WORK=$work \
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_WORK=$work FLAT_TOP=$top FLAT_SLICE=$slice FLAT_SDC_DIR=$sdc_dir \
       sta -no_init -no_splash -exit "$here/flat_timing.tcl" > "$log" 2>&1
     result=$?
     line=$(grep '^flat timing ' "$log")
