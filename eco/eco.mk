@@ -14,14 +14,21 @@ SLICE_ECO = build/cde_slice_eco
 SLICE_ECO_SDC = eco/cde_slice.sdc
 SLICE_ECO_ORFS = $(SLICE_ECO)/orfs/results/asap7/cde_slice/base
 
-eco-slice: $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.gds
+eco-slice: $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.gds $(SLICE_ECO)/final.spef
 
 $(SLICE_ECO)/final.stamp: STAMP_SETTINGS = $(ECO_SETTINGS)
 $(SLICE_ECO)/final.stamp: $(ECO_SCRIPTS) $(SLICE_ECO_SDC) $(SLICE_SDC) FORCE
 	$(stamp)
 $(SLICE_ECO)/final.odb: $(SLICE)/final.odb $(SLICE_ECO)/final.stamp
 	$(call stage,eco/eco.tcl,$<,$@,$(SLICE_ECO_SDC),$(ECO_SETTINGS) REPORT_DIR=$(SLICE_ECO)/reports \
-	  DEF=$(SLICE_ECO)/final.def SPEF=$(SLICE_ECO)/final.spef)
+	  DEF=$(SLICE_ECO)/final.def SPEF=$(SLICE_ECO)/reports/routed.spef)
+
+# Parasitics of the database as written
+$(SLICE_ECO)/spef.stamp: eco/extract.tcl $(STAGE_SCRIPTS) $(SLICE_ECO)/final.odb FORCE
+	$(stamp)
+$(SLICE_ECO)/final.spef: $(SLICE_ECO)/final.odb $(SLICE_ECO)/spef.stamp
+	CORNERS=slow IN_DB=$< SDC=$(SLICE_ECO_SDC) SPEF=$@ $(OPENROAD) eco/extract.tcl > $(SLICE_ECO)/spef.log 2>&1 || \
+	  { tail -30 $(SLICE_ECO)/spef.log; exit 1; }
 
 # Merged as the base is, in a results folder of its own
 $(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.odb
@@ -56,14 +63,20 @@ SLICE_ECO_LIBS = $(foreach corner,slow typical fast,$(SLICE_ECO_VIEWS)/cde_slice
 TOP_ECO_VIEWS = BLOCK_LIBS="slow $(SLICE_ECO_VIEWS)/cde_slice_slow.lib typical $(SLICE_ECO_VIEWS)/cde_slice_typical.lib \
   fast $(SLICE_ECO_VIEWS)/cde_slice_fast.lib"
 
-eco-top: $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds
+eco-top: $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP_ECO)/final.spef
 
 $(TOP_ECO)/final.stamp: STAMP_SETTINGS = $(ECO_SETTINGS)
 $(TOP_ECO)/final.stamp: $(ECO_SCRIPTS) $(TOP_ECO_SDC) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_ECO)/final.odb: $(TOP)/final.odb $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
 	$(call stage,eco/eco.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(ECO_SETTINGS) REPORT_DIR=$(TOP_ECO)/reports \
-	  DEF=$(TOP_ECO)/final.def SPEF=$(TOP_ECO)/final.spef)
+	  DEF=$(TOP_ECO)/final.def SPEF=$(TOP_ECO)/reports/routed.spef)
+
+$(TOP_ECO)/spef.stamp: eco/extract.tcl $(STAGE_SCRIPTS) $(TOP_ECO)/final.odb FORCE
+	$(stamp)
+$(TOP_ECO)/final.spef: $(TOP_ECO)/final.odb $(TOP_ECO)/spef.stamp $(SLICE_ECO_LIBS)
+	CORNERS=slow IN_DB=$< SDC=$(TOP_ECO_SDC) SPEF=$@ $(TOP_ECO_VIEWS) $(OPENROAD) eco/extract.tcl > $(TOP_ECO)/spef.log 2>&1 || \
+	  { tail -30 $(TOP_ECO)/spef.log; exit 1; }
 
 # The ECO slice's GDS is merged in.
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(SLICE_ECO)/final.gds

@@ -5,5 +5,5 @@
 flat-timing: build/cde_top/final.odb build/cde_slice/final.odb
 	bash scripts/flat_timing/run.sh base
 
-flat-timing-eco: build/cde_top_eco/final.odb build/cde_slice_eco/final.odb
+flat-timing-eco: build/cde_top_eco/final.spef build/cde_slice_eco/final.spef
 	bash scripts/flat_timing/run.sh eco
