@@ -113,149 +113,52 @@ synthesis stage, and equiv passes with the chains compared too. A second run wit
 The four ECO goals pass (cells_changed is 945 against 1,211). The fifth, the locked die area, needs the
 placement check, which that run left out.
 
-Open
-----
+Double spacing on the clock nets near the bar
+---------------------------------------------
 
-- Setup at SS is +1.9 ps. The reroute took 7 ps from the +9.0 ps that the repair left, so the margin is thin.
-- DRC, LVS, routing, placement, power and IR drop have not been run on the ECO layout.
-- The script ran end to end in the first full reroute only. The final database comes from the second,
-  whose session was killed during its last extraction, after the database, DEF and netlists had been
-  written. The SLVT swaps and the final reports came from the script's last section, run on that database,
-  and the script as it stands gave the same figures when that section was run again. make eco-slice has not
-  yet rebuilt it in one piece.
-- The top's ECO did not fit its budget (cde_top_eco.rst), so the ECO slice's views have not been timed at
-  the top.
+The script as committed at 566670c ran in one piece on the e89dbb4 slice (``make eco-slice eco-slice-views
+THREADS=4``), with every signal net routed again, the rail feed and the swaps after routing, and one change
+for the clock-pin slew. No wire can be held through the reroute, so the clock nets that come near the bar
+are routed with a non-default rule of double spacing instead, which takes coupling capacitance off them and
+leaves the tree's cells, places and sinks as they are. The rule goes to every clock net whose worst input
+slew on the base's parasitics is over 55 ps at the worst corner. Six nets took it::
 
-Run on the slice build of commit ``e89dbb4``
---------------------------------------------
+  Clock net publish.compare_clock, worst input slew 66.7 ps on the base, gets double spacing
+  Clock net clknet_4_15_0_update.merged_clock, worst input slew 61.2 ps on the base, gets double spacing
+  Clock net sram_tap_0, worst input slew 63.8 ps on the base, gets double spacing
+  Clock net sram_tap_2, worst input slew 64.3 ps on the base, gets double spacing
+  Clock net sram_tap_3, worst input slew 62.1 ps on the base, gets double spacing
+  Clock net sram_tap_5, worst input slew 61.3 ps on the base, gets double spacing
 
-``make eco-slice eco-slice-views`` ran on the signed-off slice, in one piece, at 8 threads. The ECO's own
-reports, on its SDC (hold uncertainty 10 ps, data slew 90 ps):
+The detailed router converged in seven passes (14,665, 2,476, 2,042, 51, 9, 9 and 0 violations). On the
+flow's extraction at SS the merged-record leaf net went from 61.2 ps in the base to 59.7 ps, and the SRAM
+tap nets from 61 to 64 ps down to 49 to 52 ps. The swaps after routing took SS setup from -11.7 to +2.0 ps
+with 15 changes of flavour. The ECO's own report counts 428 changed cells (1.05%) and hold buffers at 3.99%
+of cell area.
 
-============================== ================= ================= =================
-Figure                         base              repaired          final, routed
-============================== ================= ================= =================
-Setup WNS at SS                +15.6 ps          -6.0 ps           -7.8 ps
-Hold WNS at FF                 +0.4 ps           +4.0 ps           +3.7 ps
-Data pins over 90 ps at SS     187 on 45 nets    2 on 1 net        0
-============================== ================= ================= =================
+Sign-off of ``signoff/cde_slice_eco.toml`` on this run, with ``--record``, gave SIGNOFF PASS (29 checks
+passed; antenna, rebuilt, levels, faults and record not applicable)::
 
-The ECO added 372 cells (127 slew buffers on loads, 241 wire buffers, 4 hold buffers) and resized 45:
-417 changed, 1.02% of the 40,726 base cells against 3%. Hold buffers are 3.99% of cell area. The detailed
-router ended at 0 violations, and three drivers took SLVT after routing for slew.
+  PASS  clocks       10 of 10 items passed
+                     57.66 ps (at most 60), update.merged_record[149]$_SDFFE_PP0P_/CLK; 0 of 5493 pins over
+  PASS  routing      6 of 6 items passed
+                     note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-Sign-off of ``signoff/cde_slice_eco.toml`` on it::
+=================================  ==============  ==============
+cde_slice                          base            this run
+=================================  ==============  ==============
+setup WNS at SS                    +15.6 ps        +2.0 ps
+hold WNS at FF (10 ps guard)       +0.4 ps         +3.8 ps
+clock-pin slew at TT (bar 60 ps)   58.4 ps         57.66 ps
+IR drop (bar 1%)                   0.91% VSS       0.69%
+cells changed (sign-off)           n/a             446 (372 added, 56 resized, 18 moved)
+router violations at the end       0               0
+=================================  ==============  ==============
 
-   PASS  frozen       6 of 6 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  lvs          7 of 7 items passed
-   FAIL  slack        35 of 36 items passed
-           fail setup/func/SS: -0.007775 ns (at least 0), tracker.pointer[6]$_SDFFE_PN1P_/QN to tracker.pick_restart$_DFFE_PP_/D; 2 of 11455 endpoints miss
-   FAIL  clocks       8 of 10 items passed
-           fail slew/func/TT: 60.314 ps (at most 60), update.merged_record[149]$_SDFFE_PP0P_/CLK; 3 of 5493 pins over
-
-Causes. Setup fell by 21.6 ps in the repair, whose new cells are nearly all slew buffers (368 of 372).
-The worst path is the tracker's move path, the slice's critical path since the A1 change. The setup repair
-that follows found two endpoints, resized one cell and did not recover them. The ECO routes every signal net again from guides, clock nets included,
-and the clock wire to three registers of the update unit came out 1.9 ps slower at TT than in the base.
-The next run keeps the clock nets' wires, and repairs setup with threshold-voltage swaps after routing as
-the base's repair stage does.
-
-Rail feed, held clock wires and swaps after routing
----------------------------------------------------
-
-This run took the three misses of the run above, each at its cause, into one ECO script on the same signed-off
-slice at 4 threads.
-
-Setup. The worst path after routing went from tracker.pointer[6] through _51204_, whose net the slew repair
-had split with two buffers in series::
-
-     3.2184   40.9493   42.8401  837.7847 ^ _51204_/Y (AO32x1_ASAP7_75t_SL)
-     2.2105   19.1834   31.7209  869.7438 ^ load_slew15103/Y (BUFx2_ASAP7_75t_L)
-     3.1541   23.8430   29.2106  899.1937 ^ load_slew15102/Y (BUFx2_ASAP7_75t_L)
-                                  -7.7747   slack (VIOLATED)
-
-In the base that net read 81.7 ps at SS, under the 90 ps limit but inside the repair's 10% margin, and the
-stretch from place7410 to _51711_ took 140.6 ps. With the two buffers it took 177.5 ps. The setup repair
-before routing read +9.5 ps on its estimates, and the new routes took 17 ps of that. The script now repairs
-setup again on the extracted routes, with threshold-voltage swaps only, as the base's repair stage does. A swap
-keeps the cell's footprint and pins, so no wire moves. The swaps go into a fresh copy of the written database,
-and the tree's cells are held meanwhile. Run on the database of the run above, this step made 22 swaps and
-took SS setup from -7.8 to +2.2 ps, with hold unchanged.
-
-Clock-pin slew. The three pins over the bar are all on clknet_4_15_0_update.merged_clock, a leaf net behind
-the update unit's clock gate, which read 58.4 ps at TT in the base and 60.3 ps once routed again. Three ways of
-keeping clock wires were tried, and none served:
-
-- Every clock net kept its wires. The router passed 33,701 violations at 30% of its first pass, against 3,148
-  in the run above, and 58,023 at 60%, and was stopped there.
-- The six clock nets with an input over 58 ps at SS kept their wires (that leaf net, publish.compare_clock and
-  four SRAM tap nets). The first passes went as in the full reroute, but the fourth stopped the run::
-
-    [ERROR DRT-0255] Maze Route cannot find path of net sram_tap_2 in worker of routeBox ( 119700 31920 ) ( 123690 35910 ).
-
-- Only that leaf net kept its wires. The router converged (14,848, 2,098, 1,469, 35 and 0 violations in five
-  passes, 76 minutes, 15.8 GB), but it took the net up again in its later passes, rerouted most of it and left
-  it open. Sign-off read 62.4 ps at its pins, on partial parasitics.
-
-The script has gone back to routing every signal net again, clock nets included.
-
-IR drop. The worst node sat at the east end of the ground rail at y = 32.94 um in the channel between
-update.book[1] and publish.published[1]. That rail carries two SRAM clock buffers, sram_clock_buffer_1 and
-sram_clock_buffer_4 (BUFx16f, 34 uW each), and only the strap at x = 82.38 um crosses it, 4.8 um from its end.
-The channel's next ground strap, at x = 87.78 um, stands 0.56 um beyond the rail's end, over the macro halo.
-A PSM run of our own with the sign-off run's instance power gave the same 7.20 mV on the ECO layout. With the
-fillers taken out, the base read 7.20 mV too, so the rise from 0.91% came from how the fillers' pin shapes
-split that rail in the solver's mesh, and the ECO's new fillers (and load_slew15323 on that rail) split it
-otherwise. The script now carries the rail's M2 to that strap and copies the via stack of the rail's own
-crossing there. The same PSM run on the ECO layout of the run above, so patched, read 4.06 mV (0.58%). The SRAM
-clock nets of the two buffers are routed again, because sram_clock_1 ran on M4 where the new stack stands.
-
-Results
--------
-
-The first column is the base, with its timing from the ECO's own report on the ECO's SDC and its slew and drop
-from the base's sign-off. The second is the run above and the third this run with only the leaf clock net
-held, both from sign-off of ``signoff/cde_slice_eco.toml``, except the change counts, which come from the
-ECO's own report.
-
-=================================  ==============  ==============  ==============
-cde_slice                          base            run above       this run
-=================================  ==============  ==============  ==============
-setup WNS at SS                    +15.6 ps        -7.8 ps         +0.7 ps
-hold WNS at FF                     +0.4 ps         +3.7 ps         +2.6 ps
-clock-pin slew at TT (bar 60 ps)   58.4 ps         60.3 ps         62.4 ps
-VSS drop (bar 1%)                  0.91%           1.03%           0.58%
-VDD drop (bar 1%)                  0.69%           0.69%           0.69%
-cells changed, share of 40,726     n/a             417, 1.02%      414, 1.02%
-router violations at the end       0               0               0
-=================================  ==============  ==============  ==============
-
-Setup met without a swap after routing: the routed WNS was already +0.7 ps, so the new step had nothing to
-do, and the margin is thin. Sign-off counts 432 changed cells (372 added, 42 resized, 18 moved). The rail feed
-cleared the drop, and the worst ground node moved to sram_clock_buffer_4 (80.73, 32.94) at the rail's other end.
-
-Sign-off of this run failed on the held clock net and on two pending rows that no longer fail::
-
-  FAIL  lvs          fail opens: 1 of 41037 nets open: clknet_4_15_0_update.merged_clock (clkload147/A on M1
-                     at 134.011 18.054 um does not reach update.merged_record[144]$_SDFFE_PP0P_/CLK)
-  FAIL  routing      the same open
-  FAIL  parasitics   clknet_4_15_0_update.merged_clock has partial parasitics at SS, TT and FF
-  OPEN  clocks       slew/func/TT: 62.378 ps (at most 60), update.merged_record[149]$_SDFFE_PP0P_/CLK; 9 of 5493 pins over
-  FAIL  slack        nothing fails under the pending row cde_slice_eco:slack: remove the row
-  FAIL  ir           nothing fails under the pending row cde_slice_eco:ir: remove the row
-
-Equivalence, frozen, electrical, DRC (36 of 153 windows), power, gate simulation and goals passed, and the
-project's checks (``make checks-slice-eco``) passed, clock_slew among them, which holds clock pins to the SDC's
-90 ps. The record check needs a run with ``--record``, which was not made.
+The base column is as in the table above. The routing note says that sign-off holds the spaced nets to the
+ordinary spacing only, so the rule's wider spacing is the router's, not a checked bar.
 
 Open
 ----
 
-- The script as it stands, with every signal net routed again, the rail feed and the swaps after routing, has
-  not run in one piece. It should give the rail feed's drop and recover setup by swaps, and the clock slew of
-  the run above (60.3 ps) is expected back, since the tree is frozen and no wire can be held.
-- The clock-pin slew at TT has no ECO fix yet. Its net is a leaf of the frozen tree, so its driver can't be
-  sized, and its wires can't be held through the reroute.
-
+- Setup at SS is +2.0 ps, a thin margin, reached by swaps of flavour after routing.

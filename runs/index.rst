@@ -306,3 +306,12 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations, 1 open net
      - 13,831
+   * - ``cde_slice_eco.rst``, ECO of the slice of e89dbb4 by eco.tcl of commit 566670c (double spacing on six clock nets), sign-off
+     - slice
+     - GDS
+     - +2.0
+     - 0
+     - +3.8
+     -
+     - 0 router violations
+     - 13,831
