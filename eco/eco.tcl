@@ -236,11 +236,14 @@ timing_summary $report_dir repaired $corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -max_passes 3 -max_utilization 80
 
 # Legalization
-# Cells that the repair left alone are locked, so that only new and resized cells move.
+# Cells that the repair left alone are locked, so that only new and resized cells move. Only placed cells are
+# locked and set free again: the macros and taps keep their own status, since a slice set to PLACED at the
+# top's core edge fails the legalizer's padding check (DPL-0011).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_cells $name] \
+      && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
