@@ -98,3 +98,34 @@ hold at FF, global route                -31.3 ps (72)               -10.8 ps (40
 The east slices are now clocked up to 190 ps after the top's register mean, which is later than before and
 costs the slice outputs there. These figures come from runs by hand on the placed top of commit ``d6796e5``,
 with the slice's views of that build; the routed figures come from the next full build.
+
+Registers on branch nets
+------------------------
+
+Sign-off of the top build of ``0f25cc3`` failed the port-register skew at SS by one register::
+
+  0.056479 ns (at most 0.04715), egress.eg_data[14]$_DFF_P_/CLK at 0.3631, mean 0.4196; 1 of 404 port registers over
+
+On that build's extracted parasitics, the 256 ``eg_data`` registers behind ``egress.head_gate`` arrived
+from 390.8 to 477.9 ps at SS, and the earliest, ``eg_data[14]``, was the only sink of
+``clknet_2_2__leaf_egress.head_clk``, a branch net that also drives five leaf buffers. Every other register
+of that tree sits one buffer further down. On the tree stage's estimate it was not yet an outlier (within
+30 ps of the mean), so a skew bound read there would not have caught it.
+
+After the tree is built, a register on a tree net that also drives two or more tree buffers now moves to the
+output of the nearest of them; clock gates stay where the builder put them. On the tree database of
+``0f25cc3`` this moved ``eg_data[14]`` alone. In the build of ``f0be2bd`` it moved two registers::
+
+  egress.eg_data\[28\]$_DFF_P_ moved from clknet_2_2__leaf_egress.head_clk to clknet_leaf_17_egress.head_clk
+  arbiter.out_pop\[1\]$_SDFF_PN0_ moved from clknet_3_0_0_core_clk_regs to clknet_leaf_78_core_clk_regs
+
+==============================================  ======================  ======================
+Sign-off, port registers of ``core_clk``        build ``0f25cc3``       build ``f0be2bd``
+==============================================  ======================  ======================
+worst skew to the mean at SS (bound 47.15 ps)   56.5 ps                 32.6 ps
+worst skew to the mean at TT                    41.2 ps                 24.1 ps
+worst skew to the mean at FF                    32.4 ps                 21.8 ps
+==============================================  ======================  ======================
+
+The figures of ``f0be2bd`` come from ``signoff run signoff/cde_top.toml --only electrical,clocks``, which is
+no sign-off by itself; the whole run follows in the release record.

@@ -280,3 +280,46 @@ single value, whatever the input slew, while flat timing sees the pin's real 35 
 other 10 ps; that has not been checked, nor whether the other paths into the slices differ in the same way.
 So the top on the slice's views is optimistic at the slice pins by the derates inside the slice, and flat
 timing is the reference there.
+
+Top build ``f0be2bd``: margin at the slice pins, wider obstructions
+-------------------------------------------------------------------
+
+The top was built again from synthesis on the same slice views, at 8 threads, with three changes:
+
+- the routing obstructions that take in the slices' free 1.08 um margin beside the channels (``f0db2e9``);
+- 30 ps more setup uncertainty at the slices' clock pins in the flow's constraints only (58 ps against the
+  clock's 28), for the derates that the slice's views leave out. A pin's own uncertainty replaces the
+  clock's, so the hold uncertainty is set there too. Sign-off and flat timing keep 28 ps;
+- a register left on a branch net of the tree moves to the nearest leaf buffer (``cde_top_clock_tree.rst``).
+
+Before the build, the margin was tried on the database of ``0f25cc3``: the flow's timing at
+``slice[0].core/cfg_addr[0]`` went from +16.5 to -13.5 ps, 3.9 ps under flat timing's -9.6 ps, and the
+slack of the paths out of the slices did not move. Figures from the stages' own reports, on the flow's
+constraints, so setup at the slice pins includes the 30 ps:
+
+========================================== ================ ================ ================
+Figure                                     global route     routed           final
+========================================== ================ ================ ================
+Setup WNS at SS                            -136.8 ps        -80.5 ps         +17.0 ps
+Hold WNS at FF                             -19.0 ps         -13.9 ps         +2.0 ps
+Endpoints under 5 ps of hold slack         158              165              8
+Pins over 120 ps / nets 90 to 120 ps       896 / 551        874 / 659        2 / 166
+Worst clock slew at SS                     84.9 ps          67.9 ps          64.4 ps
+Router violations                                                            0
+========================================== ================ ================ ================
+
+The worst path at global route ran from ``ingress.ingress_data[100]`` to ``slice[0].core/upd_index[2]``
+through a string of BUFx2 from placement, each driving 19 to 26 fF at 129 to 159 ps of slew. The repair
+stage found 734 slew misses and inserted 721 buffers, then 476 hold buffers; setup repair took the worst
+endpoint from -20.4 to +8.3 ps against its 20 ps margin with 26 flavour swaps and 4 buffers, and 2,603
+nets changed. Routed again from their guides, the detailed router went from 6,646 violations to 612, 272,
+11, 2, 2 and 0. The flavour pass on the new routes found nothing to swap.
+
+Flat timing of this build (``bash scripts/flat_timing/run.sh base``) passes setup and hold in every class
+at every corner and mode. At SS in functional mode, setup into the slices reads +20.9 ps, against -9.6 ps
+on the build of ``0f25cc3``; the port class reads -55.8 ps on 11 endpoints, reported and not judged, as
+before. Hold reads +0.6 ps into the slices at FF, the thinnest figure.
+
+The ``in_data`` nets that ran down M3 and M5 are gone: the sign-off run's electrical check finds two pins
+over 120 ps at SS, both 127.2 ps on the net of the output ``eg_data[7]`` (the port and ``_13221_/A2``),
+against 31 on the build of ``0f25cc3``.

@@ -95,20 +95,20 @@ start = "build/cde_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# Stepping B budget: 3% of the base's 25,455 placed cells, taps and macros aside
+# Stepping B budget: 3% of the base's 26,743 placed cells, taps and macros aside (top build of flow f0be2bd)
 [[goal]]
 figure = "cells_added"
-max = 763
+max = 802
 
 [[goal]]
 figure = "cells_resized"
-max = 763
+max = 802
 
 [[goal]]
 figure = "cells_moved"
-max = 763
+max = 802
 
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 763
+max = 802
