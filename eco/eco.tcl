@@ -108,11 +108,25 @@ proc slew_violators {path corner} {
   return $violators
 }
 
+# Worst slack of a corner over every path group. find_timing_paths gives the worst path of each group, and
+# the first of them is not the worst: at the top it was the reset's max-delay group, 372 ps of setup against
+# the 20 ps of the paths into the slices.
+proc worst_slack {delay corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc timing_summary {report_dir label corners} {
   set summary [open $report_dir/$label.rpt w]
   foreach corner $corners {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner] 0] slack]
+    set setup [worst_slack max $corner]
+    set hold [worst_slack min $corner]
     set hold_ends [llength [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
       -group_path_count 100000 -endpoint_path_count 1]]
     set pins 0
@@ -424,9 +438,7 @@ foreach object [concat $clock_nets $tree_cells] {
 }
 global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
-  set setup_slack [tcl::mathfunc::min {*}[lmap corner $corners {
-    get_property [lindex [find_timing_paths -path_delay max -scenes $corner] 0] slack
-  }]]
+  set setup_slack [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack max $corner}]]
   if {$setup_slack >= 0} {
     break
   }

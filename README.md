@@ -12,17 +12,17 @@ merges their output onto egress with a sequence number for each channel.
 
 ![cde_top after routing](doc/images/cde_top_final.png)
 
-*cde_top after routing, from the build of commit `0f25cc3`. Six slices stand in two rows facing the routed
-spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with their spans in
-microns.*
+*cde_top after routing, from the top build of flow commit `f0be2bd`. Six slices stand in two rows facing
+the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
+their spans in microns.*
 
 **Status: not signed off as a whole.** The slice `cde_slice` gives SIGNOFF PASS (slice build of commit
-`e89dbb4`). The top `cde_top`, built at commit `0f25cc3` on that slice, meets setup and hold at every
-corner in its sign-off run, and its clock slew and IR drop pass, but 31 pins on `in_data` nets stay over
-the 120 ps data slew and one port register stands 9.3 ps outside the skew bound. Flat timing misses setup
-by 9.6 ps at SS on three paths from the top into slice 0. The stepping-B ECO of the slice and the top's
-ECO are not signed off. What fails stands in `signoff/pending` with its figure, and the open items below
-say why.
+`e89dbb4`), and so does its stepping-B ECO (`signoff/cde_slice_eco.toml`). The top `cde_top`, built with
+the flow of commit `f0be2bd` on that slice, gives SIGNOFF OPEN: every check passes but electrical, where
+two pins on the net of the output `eg_data[7]` read 127.2 ps against the 120 ps data slew. Flat timing
+across the hierarchy passes setup and hold at every corner and mode. The top's stepping-B ECO misses the
+90 ps data slew on a few output nets. What fails stands in `signoff/pending` with its figure, and the open
+items below say why.
 
 ## Targets and results
 
@@ -32,23 +32,27 @@ Figures name the run that made them. These runs stand behind this table:
   repair stage and the slew stage after detailed routing (`runs/post_route_repair.rst`), then
   `signoff run signoff/cde_slice.toml --record` (SIGNOFF PASS), `make checks-slice` and the scan shift
   simulation of its final netlist.
-- **Top build `0f25cc3`:** the top built from synthesis with the flow of commit `0f25cc3` (routing
-  obstructions beside the upper row of slices, placement density 0.40 and the top's own repair stage) on
-  the views of the signed-off slice of `e89dbb4`, then `signoff run signoff/cde_top.toml --record`,
-  `make checks-top`, `make flat-timing` and the scan shift simulation (`runs/post_route_repair.rst`,
-  `runs/cde_top_global_route.rst`).
-- **Slice ECO on `e89dbb4` with one clock net held:** `make eco-slice eco-slice-views` on that slice with a
-  version of `eco/eco.tcl` that held the wires of one clock leaf net through the reroute and fed the SRAM
-  clock rail a second time, then `signoff run signoff/cde_slice_eco.toml` and `make checks-slice-eco`
-  (`runs/cde_slice_eco.rst`). The script has since gone back to routing every net again and gained a setup
-  pass of flavour swaps after routing; that version has not run in one piece.
+- **Top build `f0be2bd`:** the top built from synthesis with the flow of commit `f0be2bd` (routing
+  obstructions over the slices' free margins beside the upper row, placement density 0.40, the top's own
+  repair stage, 30 ps more setup uncertainty at the slices' clock pins in the flow's constraints, and
+  registers moved off the tree's branch nets) on the views of the signed-off slice of `e89dbb4`, at 8
+  threads; then `signoff run signoff/cde_top.toml --record` (SIGNOFF OPEN), `make checks-top`,
+  `bash scripts/flat_timing/run.sh base` and the scan shift simulation (`runs/post_route_repair.rst`,
+  `runs/cde_top_clock_tree.rst`).
+- **Slice ECO `566670c`:** `make eco-slice eco-slice-views THREADS=4` on the slice of `e89dbb4` with the
+  `eco/eco.tcl` of commit `566670c` (every signal net routed again, double spacing on six clock nets, a
+  second feed for an SRAM clock rail, flavour swaps after routing), then
+  `signoff run signoff/cde_slice_eco.toml --record` (SIGNOFF PASS) and `make checks-slice-eco`
+  (`runs/cde_slice_eco.rst`). A later commit changed the script's legalization to leave macros and taps
+  with their own placement status; the slice ECO was not run again with it.
+- **Top ECO `777da65`:** `make eco-top eco-top-views THREADS=8` on the top build `f0be2bd` with the ECO
+  slice's views, then `signoff run signoff/cde_top_eco.toml --record` (`runs/cde_top_eco.rst`).
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
-  (`runs/signoff_release.rst`). Rows that name it were not rerun since: power and the cell counts of the
-  whole.
+  (`runs/signoff_release.rst`). Rows that name it were not rerun since: the cell counts of the whole.
 
-The figure sheet `doc/figures.rst` was generated from the runs above by `scripts/figures.py`; its top ECO
-column reads "not run". The function rows come from `make function` at commit `e26c80f`, run again by the landing checks. The SRAM has a typical-only Liberty view
-with a 10% derate, so every figure that includes it is an estimate.
+The figure sheet `doc/figures.rst` was generated from the runs above by `scripts/figures.py`. The function
+rows come from `make function` at commit `e26c80f`, run again by the landing checks. The SRAM has a
+typical-only Liberty view with a 10% derate, so every figure that includes it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,26 +73,27 @@ with a 10% derate, so every figure that includes it is an estimate.
 | Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.0%, 8.6% | slice build `e89dbb4`, `hold_buffers`, `slvt_share` |
 | Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 166.32 x 83.16 um, 13,831 um2 | slice build `e89dbb4`, `outline`, sign-off goals |
 | Slice cells (synthesis) | planned 26,000 | 32,697 | slice build `e89dbb4`, sign-off `synth_cells` |
-| Slice ECO setup at SS | WNS at least 0 | +0.7 ps (-7.8 in the run before; the swaps after routing, since added, were tried only on that run's database, where they gave +2.2) | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
-| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +2.6 ps at FF | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
-| Slice ECO data slew | 90 ps | 0 pins over | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst`, `data_slew` |
-| Slice ECO clock-pin slew at TT | 60 ps | 62.4 ps (9 of 5,493 pins, on the held net's partial parasitics); 60.3 ps in the run before, with every net routed again | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
-| Slice ECO changes | at most 3% of instances, no new flops | 414, 1.02% by the ECO's count; 432 by sign-off's (372 added, 42 resized, 18 moved); frozen and equivalence pass | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
-| Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | VSS 0.58% and VDD 0.69% with the rail feed; DRC passes; the held clock net `clknet_4_15_0_update.merged_clock` is left open, so routing, parasitics and LVS fail | slice ECO on `e89dbb4` with one clock net held, sign-off run of `signoff/cde_slice_eco.toml`; `runs/cde_slice_eco.rst` |
-| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all shift in `0f25cc3` | `scripts/scan_shift/run.sh` on the final netlists |
-| Top setup, routed | WNS at least 0 at every corner and mode | +16.5 ps at SS, +160.6 at TT, +225.1 at FF in functional mode | top build `0f25cc3`, sign-off run |
-| Top hold at SS / TT / FF, routed | WNS at least 0 | +17.1 / +9.2 / +2.7 ps; 9 endpoints under 5 ps in the final stage's report | top build `0f25cc3`, sign-off run |
-| Top data slew | 120 ps | 31 pins over at SS (worst 220 ps at `hold28213/A`), 18 at TT, 16 at FF, all but one on `in_data` nets whose routes run down a slice's free margin beside a channel; 342 pins on 169 nets over 90 ps at SS | top build `0f25cc3`, sign-off run and `data_slew`; `runs/post_route_repair.rst` |
-| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 65.4 ps worst at SS, clock pins pass at TT; `egress.eg_data[14]` is 56.5 ps from the mean against 47.2 (1 of 404 port registers) | top build `0f25cc3`, sign-off run and `clock_slew` |
-| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (282,598 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | top build `0f25cc3`, sign-off run |
-| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | slice build `e89dbb4`, top build `0f25cc3`, sign-off runs |
-| Top cells | about 14,000 | 12,773 synthesized, 26,264 in the final layout | top build `0f25cc3`, sign-off `synth_cells` and `placed_cells` |
+| Slice ECO setup at SS | WNS at least 0 | +2.0 ps | slice ECO `566670c`, sign-off run (SIGNOFF PASS); `runs/cde_slice_eco.rst` |
+| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +10.2 / +7.8 / +3.8 ps at SS / TT / FF | slice ECO `566670c`, sign-off run |
+| Slice ECO data slew | 90 ps | 0 pins over at every corner | slice ECO `566670c`, sign-off run and `data_slew` |
+| Slice ECO clock-pin slew at TT | 60 ps | 57.66 ps (`update.merged_record[149]`), with the six spaced clock nets | slice ECO `566670c`, sign-off run and `clock_slew` |
+| Slice ECO changes | at most 3% of instances, no new flops | 446 by sign-off's count (372 added, 56 resized, 18 moved), 428 and 1.05% by the ECO's; frozen and equivalence pass | slice ECO `566670c`, sign-off run |
+| Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | 0.69% worst rail; routing, parasitics and LVS pass; no DRC marker judged in 36 of 153 windows; hold buffers 3.99% | slice ECO `566670c`, sign-off run and `hold_buffers` |
+| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all 27 chains shift in `f0be2bd` | `scripts/scan_shift/run.sh` on the final netlists |
+| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +222.3 at FF in functional mode | top build `f0be2bd`, sign-off run |
+| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | top build `f0be2bd`, sign-off run |
+| Top data slew | 120 ps | 2 pins over at SS, both 127.2 ps on the net of `eg_data[7]` (the port and `_13221_/A2`); 307 pins on 166 nets over 90 ps at SS | top build `f0be2bd`, sign-off run and `data_slew` |
+| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | top build `f0be2bd`, sign-off run and `clock_slew` |
+| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | top build `f0be2bd`, sign-off run |
+| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | slice build `e89dbb4`, top build `f0be2bd`, sign-off runs |
+| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | top build `f0be2bd`, sign-off `synth_cells` and `placed_cells` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
-| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | top build `0f25cc3`, sign-off run |
-| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +36.5, top to slice -9.6 (3 endpoints, the ingress register into slice 0's configuration), inside the top +151.9; ports -54.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | top build `0f25cc3` with the slice of `e89dbb4`, `make flat-timing` |
-| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +37.6, top to slice +9.1, inside the top +2.7; SS and TT pass | top build `0f25cc3` with the slice of `e89dbb4`, `make flat-timing` |
-| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `0f25cc3`, `channels` |
-| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 6.57%, 5.2% | top build `0f25cc3`, `hold_buffers`, `slvt_share` |
+| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | top build `f0be2bd`, sign-off run |
+| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | top build `f0be2bd` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
+| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | top build `f0be2bd` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
+| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `f0be2bd`, `channels` |
+| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | top build `f0be2bd`, `hold_buffers`, `slvt_share` |
+TOP_ECO_ROWS
 
 ## Layout of the repository
 
@@ -121,8 +126,8 @@ protocol models also need `rumur`, which `make model` installs from the Debian a
 | `make handoff` | GDS, abstract, Liberty and SPEF for each corner, netlists with and without physical cells, and constraints of each mode, for both levels of both steppings in `build/handoff/` |
 | `make signoff` | `make all`, `make eco` and `make handoff`, then `signoff run` on the four configurations, the project's own checks and the figure sheet (`scripts/signoff.sh`), for hours |
 | `make figures` | `doc/figures.rst`, base against ECO at each level, from the sign-off runs and checks under `build/` (`scripts/figures.py`) |
-| `make checks-slice`, `make checks-top`, `make check-faults` | the project's own checks on the final layouts, and each on a bad input |
-| `make flat-timing` | setup and hold across the hierarchy, every corner and mode |
+| `make checks-slice`, `make checks-top`, `make checks-slice-eco`, `make checks-top-eco`, `make check-faults` | the project's own checks on the final layouts, and each on a bad input |
+| `make flat-timing`, `make flat-timing-eco` | setup and hold across the hierarchy, every corner and mode, of the base and of stepping B |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make model` | the two Murphi models, outside CI |
 | `make model-test` | the reference model's self-test |
@@ -140,32 +145,23 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 
 What is not met stands in `signoff/pending` with its figure.
 
-- Top data slew: 31 pins stay over 120 ps at SS, 30 of them on `in_data` nets, at the ports and at the hold
-  and repair buffers that they drive at the spine's north edge. Those nets' guides run down M3 or M5 in the
-  1.08 um margin that the slice's abstract leaves free beside a channel, and read 27 to 34 fF and 2.3 to
-  4.0 kohm against about 10 fF and 1.2 kohm straight down M7 (`runs/post_route_repair.rst`). The flow now
-  extends the channel obstructions over those margins. Judged at global route, no north net keeps a long
-  vertical guide below M7 with them, against 29 after the repair stage of build `0f25cc3`; the top has not
-  been built through detailed routing with them.
-- Top port-register skew: `egress.eg_data[14]` is clocked 56.5 ps before the mean at SS against a bound of
-  47.2 ps (1 of 404 port registers).
-- Flat timing misses setup by 9.6 ps at SS on three paths from the ingress register into slice 0's
-  configuration registers, while the top on the slice's views meets it with +16.5 ps. Traced on one path,
-  the 26.2 ps lie wholly in the view's setup arc at `cfg_addr[0]`. The views leave out the SDC's derates
-  inside the slice (a view written with every derate at 1.0 is identical), which come to about 16 ps here,
-  and the arc is a single value whatever the pin's input slew (`runs/post_route_repair.rst`). The top on the
-  views is thus optimistic at the slice pins, and flat timing is the reference there. Hold passes flat at every corner.
+- Top data slew: two pins read 127.2 ps at SS against 120, both on the net of the output `eg_data[7]`, which
+  also feeds `_13221_/A2`. The `in_data` nets that ran down M3 and M5 in the slices' free margins beside
+  the channels (31 pins over 120 ps on the build of `0f25cc3`) are gone since the obstructions cover those
+  margins (`runs/post_route_repair.rst`).
+- Top ECO: TOP_ECO_OPEN
+- Flat timing passes, but it leans on a margin: the slices' timing views leave out the slice's own derates
+  (a view written with every derate at 1.0 is identical), so the top's flow times the slices' inputs with
+  30 ps more setup uncertainty than sign-off. On the top build of `0f25cc3` a path into slice 0 read 26.2 ps
+  worse flat than on the views. Hold into the slices reads +0.6 ps flat at FF.
+- The slice ECO passes with +2.0 ps of setup at SS, reached by flavour swaps after routing. Its clock nets
+  that come near the clock-pin slew bar are routed with double spacing; sign-off holds them to the ordinary
+  spacing only, so the wider spacing is the router's and not a checked bar.
 - A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
   3,241 changed nets: 185,000 violations at 20% of the first pass; the slice ECO with every clock net kept:
-  58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides. The top
-  keeps its repair because those guides are CUGR's for every net that the repair left alone.
-- The stepping-B ECO of the slice is not signed off. Its last run held one clock leaf net's wires, and the
-  router left that net open; the script has gone back to routing every net again, with a second feed for
-  an SRAM clock rail (VSS 0.58%) and flavour swaps for setup after routing, and has not run in one piece.
-  The clock-pin slew at TT (60.3 ps with every net routed again, against 60) has no ECO fix yet, since its
-  net is a leaf of the frozen tree (`runs/cde_slice_eco.rst`).
-- The top's ECO, the ECO hand-off and a release run of `make signoff` from an empty folder have not been run
-  on these builds.
+  58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides.
+- A release run of `make signoff` from an empty folder has not been made on these builds; the last one was
+  the full build of `d6796e5`.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
@@ -173,4 +169,5 @@ What is not met stands in `signoff/pending` with its figure.
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
-- The design as a whole is not signed off. The slice alone gives SIGNOFF PASS.
+- The design as a whole is not signed off. The slice and its ECO give SIGNOFF PASS; the top gives SIGNOFF
+  OPEN on its data slew.
