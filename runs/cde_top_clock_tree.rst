@@ -128,4 +128,4 @@ worst skew to the mean at FF                    32.4 ps                 21.8 ps
 ==============================================  ======================  ======================
 
 The figures of ``f0be2bd`` come from ``signoff run signoff/cde_top.toml --only electrical,clocks``, which is
-no sign-off by itself; the whole run follows in the release record.
+no sign-off by itself; the whole run that followed (``--record``) gave the same port skew.

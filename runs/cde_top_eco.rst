@@ -1,12 +1,15 @@
 cde_top stepping B ECO
 ======================
 
+First attempt, on the release database of ``d6796e5``
+-----------------------------------------------------
+
 The top's ECO was started at 4 threads on the release database (commit d6796e5), with the ECO slice's
 timing views and the stepping B constraints. It stopped before legalization, because the slew repair alone
 spent more than three times the level's change budget.
 
-Base against stepping B
------------------------
+Base against stepping B, that attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the base's extracted parasitics, with the ECO's SDC and the ECO slice's views:
 
@@ -22,8 +25,8 @@ The worst slews are the egress outputs on the north edge (eg_data[116] at 760 ps
 misses against its own 120 ps limit. The setup figure differs from the base sign-off's -76.4 ps and was not
 traced further, since the run stopped.
 
-Repair
-------
+Repair, that attempt
+~~~~~~~~~~~~~~~~~~~~
 
 repair_design met every slew in its own estimate, at a cost far over the budget of 763 cells (3% of
 25,455)::
@@ -36,7 +39,60 @@ That is 2,499 changed cells, 9.8% of the level, before any hold buffer. The scri
 with that count. The top's slew has to be closed in its base flow (post_route.tcl) before a 3% ECO at 90 ps
 can fit.
 
-Open
-----
 
-- No ECO database, netlist, views or sign-off run exist for the top.
+ECO on the top build of ``f0be2bd``
+-----------------------------------
+
+``make eco-top eco-top-views THREADS=8`` ran ``eco/eco.tcl`` of commit ``777da65`` on the top build of flow
+``f0be2bd``, with the views of the slice ECO of ``566670c`` and the stepping B constraints. The first try, at
+4 threads, stopped at the legalizer's check::
+
+  [WARNING DPL-0011] Padding check failed (3).
+   slice\[0\].core
+   slice\[2\].core
+   slice\[4\].core
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The script had locked every unchanged instance around the legalizer and then set all of them to PLACED, the
+slices too, and a movable slice at the core's edge fails the padding check. It now locks and frees only
+placed cells (``777da65``).
+
+Base against stepping B
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's own reports, on the base's extracted parasitics with the ECO's constraints, and after each step.
+The setup column of these reports read the worst path of the first path group only, which at the top is the
+reset's max-delay path, so it is left out here; read over every group on the written database, setup at SS
+is +14.2 ps on the flow's constraints (``egress.entry[2].gate.gate/ENA``). The script now reads every group
+(``c928261``), after this run.
+
+=========  ===============================  ===============================  ===============================
+corner     base                             after repair and legalization    final, after SLVT swaps
+=========  ===============================  ===============================  ===============================
+SS         hold +13.2 ps; 307 pins on 166   hold +13.2 ps; 25 pins on 25     hold +12.7 ps; 7 pins on 5 nets
+           nets over 90 ps, worst 127.2     nets over, worst 117.5           over, worst 114.9
+TT         hold +6.6 ps; 9 pins on 9 nets,  hold +6.6 ps; 1 pin, 100.5 ps    hold +6.5 ps; 2 pins, worst 97.6
+           worst 108.5
+FF         hold -3.0 ps (8 endpoints);      hold +4.1 ps; 1 pin, 92.4 ps     hold +1.2 ps; 1 pin, 91.1 ps
+           8 pins, worst 104.7
+=========  ===============================  ===============================  ===============================
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+- Eight clock nets whose worst input slew on the base was over 55 ps got double spacing, among them
+  ``ts_clk`` (63.3 ps) and ``clknet_2_2__leaf_merge.column[2].column_clk`` (64.4 ps).
+- Slew repair found 433 misses and inserted 504 buffers on 420 nets and resized 50 cells; hold repair then
+  had 248 cells of the budget left and inserted 45 hold buffers for 41 endpoints.
+- Routed again from the guides, the detailed router went from 7,326 violations to 747, 393, 6, 3, 3 and 0.
+- After routing, 25 drivers of nets over the limit took the SLVT flavour of their size.
+
+The ECO counts 624 changed cells against the base's 26,743 (549 added: 428 wire, 76 slew and 45 hold
+buffers; 75 resized), 2.33% against the 3% allowance (802). Hold buffers are 7.18% of cell area.
+
+The nets still over 90 ps are the outputs ``eg_data[6]`` (114.9 ps) and ``eg_data[124]`` (110.8 ps) and a
+few nets of the spine between 91 and 96 ps. The output nets run from their port buffers in the spine to the
+pins on the north edge over the upper row.
+
+Flat timing of the ECO levels (``bash scripts/flat_timing/run.sh eco``) passed at SS and TT in both modes
+when this was written, with +2.0 ps of setup inside the slices and +18.0 ps into them at SS.

@@ -315,3 +315,21 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      - 13,831
+   * - ``post_route_repair.rst``, top build of flow f0be2bd (margin at the slice pins, wider obstructions) on the slice of e89dbb4, sign-off
+     - top
+     - GDS
+     - +20.1
+     - 0
+     - +2.0
+     -
+     - 0 router violations
+     -
+   * - ``cde_top_eco.rst``, ECO of the top build f0be2bd by eco.tcl of commit 777da65, sign-off
+     - top
+     - GDS
+     - TOP_ECO_SETUP
+     - 0
+     - TOP_ECO_HOLD
+     -
+     - 0 router violations
+     -
