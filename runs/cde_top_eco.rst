@@ -94,5 +94,57 @@ The nets still over 90 ps are the outputs ``eg_data[6]`` (114.9 ps) and ``eg_dat
 few nets of the spine between 91 and 96 ps. The output nets run from their port buffers in the spine to the
 pins on the north edge over the upper row.
 
-Flat timing of the ECO levels (``bash scripts/flat_timing/run.sh eco``) passed at SS and TT in both modes
-when this was written, with +2.0 ps of setup inside the slices and +18.0 ps into them at SS.
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/cde_top_eco.toml --record`` gave SIGNOFF FAIL: 28 checks passed, macros failed and
+electrical was open::
+
+  FAIL  macros       fail lef/cde_slice: 12 differences from the LEF that the layout was made with: the
+                     obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, ...
+  OPEN  electrical   fail slew/func/SS: 7 pins over; worst eg_data[6] 0.1149 ns (at most 0.09),
+                     eg_data[124] 0.1108 ns (at most 0.09)
+
+The ECO top's database keeps the abstract of the base slice, which it was built with. The ECO slice's
+abstract differs in each of its 12 obstructions (M1 to M6 and the six implant layers): every one starts at
+y = 0.091 um instead of 0.103 um, since something that the slice ECO added reaches 12 nm nearer the slice's
+south edge. Pins and outline are equal. The row for it went into the pending list while the run was going,
+after the run had read the list, so the verdict is FAIL rather than OPEN. The ECO has to load the ECO
+slice's abstract into the top's database before it routes.
+
+=================================  ==================  ==================
+cde_top                            base ``f0be2bd``    ECO ``777da65``
+=================================  ==================  ==================
+setup WNS, func, SS / TT / FF      +20.1 / +151.2 /    +19.3 / +155.6 /
+                                   +222.3 ps           +220.3 ps
+hold WNS, func, SS / TT / FF       +18.2 / +11.6 /     +12.7 / +6.5 /
+                                   +2.0 ps (5 ps)      +1.2 ps (10 ps)
+data slew over the bar at SS       2 pins (120 ps)     7 pins (90 ps)
+clock-pin slew at TT               38.2 ps             37.4 ps
+port-register skew at SS           32.6 ps             31.8 ps
+cells changed (sign-off)           n/a                 639 (549 added, 75 resized, 15 moved)
+IR drop, worst rail                1.16%               1.16%
+=================================  ==================  ==================
+
+Frozen, equivalence, goals (the change count against 802), routing, LVS, DRC (287 of 1,431 windows) and IR
+passed. ``make checks-top-eco`` passed every check.
+
+Flat timing of the ECO levels (``bash scripts/flat_timing/run.sh eco``) passes setup everywhere (+2.0 ps
+inside the slices and +18.0 ps into them at SS) and hold at SS and TT, but misses hold at FF by 2.1 ps on
+three paths from the top into slices, in both modes, against the 10 ps guard. The worst runs from
+``ingress.ingress_data[80]`` through one of the ECO's hold buffers to ``slice[3].core/upd_flags[0]`` and on
+to ``update.input_flags[0]``. The ECO's hold repair timed the slices on their views, which hold none of the
+slice's own derates, and the flow keeps a setup margin at the slices' clock pins but no hold margin there.
+
+Open
+~~~~
+
+- The ECO top must carry the ECO slice's abstract, and the flow's constraints need a hold margin at the
+  slice pins, as they have one for setup. Both need a new ECO run of the top.
+- The two output nets ``eg_data[6]`` and ``eg_data[124]`` stay over 90 ps after the slew repair and the
+  SLVT swaps; they run from the port buffers in the spine to the north pins over the upper row.
+- The ECO's timing summaries and its setup-swap loop read the worst path of the first path group only. At
+  the top that is the reset's max-delay group, so they read +372 ps of setup where every group gives
+  +14.2 ps. The script reads every group since ``c928261``. The base flow's corner report
+  (``flow/scripts/tree_reports.tcl``) has the same fault in its corner lines; its ``worst slack`` lines are
+  right. It is left as it is until the slice is rebuilt, since it is an input of every stage from the tree on.

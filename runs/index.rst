@@ -327,9 +327,9 @@ and taps, without the SRAMs or slices.
    * - ``cde_top_eco.rst``, ECO of the top build f0be2bd by eco.tcl of commit 777da65, sign-off
      - top
      - GDS
-     - TOP_ECO_SETUP
+     - +19.3
      - 0
-     - TOP_ECO_HOLD
+     - +1.2
      -
      - 0 router violations
      -

@@ -92,3 +92,36 @@ cde_top,setup_slack_ns,0.020077
 cde_top,synth_cells,12773
 cde_top,timed_endpoints,19676
 cde_top,wire_length_um,504054
+cde_top_eco,bench_accept_pct,100
+cde_top_eco,bench_alternating_beat_pct,100
+cde_top_eco,bench_burst_delay_many,162
+cde_top_eco,bench_burst_delay_one,15
+cde_top_eco,bench_burst_delay_three,162
+cde_top_eco,bench_burst_delay_two,15
+cde_top_eco,bench_busy_publish_cycles,27
+cde_top_eco,bench_close_tokens,6
+cde_top_eco,bench_cycles,5512
+cde_top_eco,bench_drain_beat_pct,100
+cde_top_eco,bench_latency_cycles,16
+cde_top_eco,bench_move_publish_cycles,18
+cde_top_eco,bench_status_reads_dropped,20
+cde_top_eco,bench_status_replies_kept,12
+cde_top_eco,bench_stream_publish_cycles,19
+cde_top_eco,bench_workload_cycles,5029
+cde_top_eco,bench_workload_end_ns,5003.7
+cde_top_eco,bench_workload_start_ns,256.3
+cde_top_eco,cell_area_um2,3888.5
+cde_top_eco,cells_changed,639
+cde_top_eco,core_area_um2,136618
+cde_top_eco,die_area_um2,138317
+cde_top_eco,excepted_endpoints,380
+cde_top_eco,exceptions,16
+cde_top_eco,hold_slack_ns,0.001169
+cde_top_eco,max_delays_ns,14.143
+cde_top_eco,multicycles,19
+cde_top_eco,period_ns,0.943
+cde_top_eco,power_mw,370.794
+cde_top_eco,setup_slack_ns,0.019333
+cde_top_eco,synth_cells,26743
+cde_top_eco,timed_endpoints,19676
+cde_top_eco,wire_length_um,500579

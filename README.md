@@ -20,9 +20,10 @@ their spans in microns.*
 `e89dbb4`), and so does its stepping-B ECO (`signoff/cde_slice_eco.toml`). The top `cde_top`, built with
 the flow of commit `f0be2bd` on that slice, gives SIGNOFF OPEN: every check passes but electrical, where
 two pins on the net of the output `eg_data[7]` read 127.2 ps against the 120 ps data slew. Flat timing
-across the hierarchy passes setup and hold at every corner and mode. The top's stepping-B ECO misses the
-90 ps data slew on a few output nets. What fails stands in `signoff/pending` with its figure, and the open
-items below say why.
+of the base passes setup and hold at every corner and mode. The top's stepping-B ECO gives SIGNOFF FAIL:
+its macros check fails on the slice's abstract, seven pins stay over its 90 ps data slew, and flat timing
+of stepping B misses hold by 2.1 ps at FF. Release 1.0 has not been made. What fails stands in
+`signoff/pending` with its figure, and the open items below say why.
 
 ## Targets and results
 
@@ -46,7 +47,12 @@ Figures name the run that made them. These runs stand behind this table:
   (`runs/cde_slice_eco.rst`). A later commit changed the script's legalization to leave macros and taps
   with their own placement status; the slice ECO was not run again with it.
 - **Top ECO `777da65`:** `make eco-top eco-top-views THREADS=8` on the top build `f0be2bd` with the ECO
-  slice's views, then `signoff run signoff/cde_top_eco.toml --record` (`runs/cde_top_eco.rst`).
+  slice's views and the `eco/eco.tcl` of commit `777da65`, then
+  `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF FAIL), `make checks-top-eco` and
+  `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The script has since read slack over
+  every path group (`c928261`); it has not run again.
+- **Hand-off:** `make handoff` wrote both levels of both steppings from the builds above to
+  `build/handoff/`.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
   (`runs/signoff_release.rst`). Rows that name it were not rerun since: the cell counts of the whole.
 
@@ -93,7 +99,13 @@ typical-only Liberty view with a 10% derate, so every figure that includes it is
 | Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | top build `f0be2bd` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
 | Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `f0be2bd`, `channels` |
 | Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | top build `f0be2bd`, `hold_buffers`, `slvt_share` |
-TOP_ECO_ROWS
+| Top ECO setup at SS | WNS at least 0 | +19.3 ps at SS, +155.6 at TT, +220.3 at FF in functional mode | top ECO `777da65`, sign-off run (SIGNOFF FAIL on macros, electrical open); `runs/cde_top_eco.rst` |
+| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +12.7 / +6.5 / +1.2 ps at SS / TT / FF | top ECO `777da65`, sign-off run |
+| Top ECO data slew | 90 ps | 7 pins on 5 nets over at SS (worst 114.9 ps at the output `eg_data[6]`, 110.8 ps at `eg_data[124]`), 2 at TT, 1 at FF | top ECO `777da65`, sign-off run and `data_slew` |
+| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.4 ps at clock pins at TT; port registers at most 31.8 ps from the mean | top ECO `777da65`, sign-off run and `clock_slew` |
+| Top ECO changes | at most 3% of instances, no new flops | 639 by sign-off's count (549 added, 75 resized, 15 moved), 624 and 2.33% of 26,743 by the ECO's; frozen, equivalence and goals pass; hold buffers 7.18% | top ECO `777da65`, sign-off run and `hold_buffers` |
+| Top ECO routing, DRC, LVS, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); 1.16% VDD, 0.90% VSS; the macros check fails, since the top's database keeps the base slice's abstract, whose obstructions start 12 nm higher than the ECO slice's | top ECO `777da65`, sign-off run |
+| Flat timing of stepping B | WNS at least 0 at every corner and mode | setup passes everywhere (+2.0 ps inside the slices at SS, +18.0 into them); hold misses by 2.1 ps at FF on 3 paths from the top into slices, against the 10 ps guard | top ECO `777da65` with the slice ECO `566670c`, `scripts/flat_timing/run.sh eco` |
 
 ## Layout of the repository
 
@@ -149,7 +161,14 @@ What is not met stands in `signoff/pending` with its figure.
   also feeds `_13221_/A2`. The `in_data` nets that ran down M3 and M5 in the slices' free margins beside
   the channels (31 pins over 120 ps on the build of `0f25cc3`) are gone since the obstructions cover those
   margins (`runs/post_route_repair.rst`).
-- Top ECO: TOP_ECO_OPEN
+- Top ECO: the ECO gives SIGNOFF FAIL. Seven pins on five nets stay over its 90 ps data slew at SS, worst the
+  outputs `eg_data[6]` (114.9 ps) and `eg_data[124]` (110.8 ps), whose nets run from port buffers in the
+  spine to the north pins; the ECO's slew repair and its SLVT swaps after routing did not reach them. The
+  macros check fails because the top's database keeps the base slice's abstract: the ECO slice's
+  obstructions start at y = 0.091 um instead of 0.103 um, and the ECO top does not load its abstract.
+  Flat timing of stepping B misses hold by 2.1 ps at FF on three paths from the top's ingress register into
+  slices: the ECO's hold repair timed the slices on their views, which hold none of the slice's derates,
+  and the flow keeps a setup margin at the slice pins but no hold margin (`runs/cde_top_eco.rst`).
 - Flat timing passes, but it leans on a margin: the slices' timing views leave out the slice's own derates
   (a view written with every derate at 1.0 is identical), so the top's flow times the slices' inputs with
   30 ps more setup uncertainty than sign-off. On the top build of `0f25cc3` a path into slice 0 read 26.2 ps
