@@ -160,3 +160,10 @@ own run and read 1.16% on VDD (8.13 mV) and 0.90% on VSS (6.27 mV), against 2% f
 *VDD drop on M6 over the top build of commit 0f25cc3, from* ``flow/scripts/ir_map.tcl`` *with the sign-off
 run's instance power and 60.15 mW for each slice. The worst nodes are again the slice pin straps at the
 centre of each slice.*
+
+Top build ``f0be2bd``
+---------------------
+
+The grid is unchanged again. The sign-off run of this build read 1.16% on VDD (8.13 mV at slice 3) and 0.90%
+on VSS (6.27 mV at slice 0), as before, and the ECO of this build read the same. The map above stands for
+it; it was not drawn again.
