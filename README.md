@@ -16,7 +16,7 @@ merges their output onto egress with a sequence number for each channel.
 the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
 their spans in microns.*
 
-**Status: not signed off as a whole.** The slice `cde_slice` gives SIGNOFF PASS (slice build of commit
+**Status at this landing, whose landing checks last ran in full on commit `9c510d6`: not signed off as a whole.** The slice `cde_slice` gives SIGNOFF PASS (slice build of commit
 `e89dbb4`), and so does its stepping-B ECO (`signoff/cde_slice_eco.toml`). The top `cde_top`, built with
 the flow of commit `f0be2bd` on that slice, gives SIGNOFF OPEN: every check passes but electrical, where
 two pins on the net of the output `eg_data[7]` read 127.2 ps against the 120 ps data slew. Flat timing
