@@ -82,6 +82,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "North output buffers resized to $north_buffer: $north_resized"
+# The resizes leave the estimator with nets to update, which the repair refuses (EST-0104), so the estimate and
+# the extracted parasitics are set again as above.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
