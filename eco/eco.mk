@@ -65,10 +65,18 @@ TOP_ECO_VIEWS = BLOCK_LIBS="slow $(SLICE_ECO_VIEWS)/cde_slice_slow.lib typical $
 
 eco-top: $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP_ECO)/final.spef
 
+# The routed base top with the ECO slice's abstract in place of the base slice's
+$(TOP_ECO)/abstract.stamp: eco/abstract.tcl FORCE
+	$(stamp)
+$(TOP_ECO)/base.odb: $(TOP)/final.odb $(SLICE_ECO_VIEWS)/cde_slice.lef $(TOP_ECO)/abstract.stamp
+	@echo "abstract.tcl -> $@"
+	@IN_DB=$< OUT_DB=$@ BLOCK_LEF=$(SLICE_ECO_VIEWS)/cde_slice.lef $(OPENROAD) eco/abstract.tcl > $(TOP_ECO)/abstract.log 2>&1 || \
+	  { tail -30 $(TOP_ECO)/abstract.log; exit 1; }
+
 $(TOP_ECO)/final.stamp: STAMP_SETTINGS = $(ECO_SETTINGS)
 $(TOP_ECO)/final.stamp: $(ECO_SCRIPTS) $(TOP_ECO_SDC) $(TOP_SDC) FORCE
 	$(stamp)
-$(TOP_ECO)/final.odb: $(TOP)/final.odb $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
+$(TOP_ECO)/final.odb: $(TOP_ECO)/base.odb $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
 	$(call stage,eco/eco.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(ECO_SETTINGS) REPORT_DIR=$(TOP_ECO)/reports \
 	  DEF=$(TOP_ECO)/final.def SPEF=$(TOP_ECO)/reports/routed.spef)
 
