@@ -276,9 +276,15 @@ $(TOP)/repaired.odb: $(TOP)/route.odb $(TOP)/repaired.stamp
 	$(call stage,flow/cde_top/post_route.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) $(TOP_REPAIR) \
 	  REPORT_DIR=$(TOP)/reports/repaired)
 
+# Slew misses on the repair stage's routes, by flavour swaps
+$(TOP)/slew.stamp: flow/cde_top/slew_swap.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/slew.odb: $(TOP)/repaired.odb $(TOP)/slew.stamp
+	$(call stage,flow/cde_top/slew_swap.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) REPORT_DIR=$(TOP)/reports/slew)
+
 $(TOP)/final.stamp: flow/scripts/final.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
-$(TOP)/final.odb: $(TOP)/repaired.odb $(TOP)/final.stamp
+$(TOP)/final.odb: $(TOP)/slew.odb $(TOP)/final.stamp
 	$(call stage,flow/scripts/final.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) REPORT_DIR=$(TOP)/reports/final DEF=$(TOP)/final.def \
 	  SPEF=$(TOP)/final.spef)
 

@@ -56,39 +56,6 @@ set ::env(REPORT_DIR) $report_dir
 # changes, so that only the changed nets get new guides and every other net keeps its own.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
-
-# North outputs
-# An output on the north edge runs about 87 um on M7 from its port buffer in the spine, across the upper row of
-# slices. Driven by the BUFx4 that the port buffering gives, eg_data[7] read 127.2 ps at SS at sign-off on the
-# build of f0be2bd, and the ECO's new routes put eg_data[6] at 114.9 ps against its 90 ps: coupling on the M7 run
-# changes from one route to the next by about 7 fF. On that build's routes a BUFx12f held every north output
-# under 89 ps at SS, so each of their port buffers takes it before the repair, which then sees its load.
-set die_top [[$block getDieArea] yMax]
-set north_buffer BUFx12f_ASAP7_75t_L
-set north_resized 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [[$bterm getBBox] yMax] < $die_top} {
-    continue
-  }
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master] && $master ne $north_buffer} {
-    replace_cell [$inst getName] $north_buffer
-    incr north_resized
-  }
-}
-puts "North output buffers resized to $north_buffer: $north_resized"
-# The resizes leave the estimator with nets to update, which the repair refuses (EST-0104), so the estimate and
-# the extracted parasitics are set again as above.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
@@ -200,56 +167,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Flavour swaps kept: [dict size $swaps], other changes taken back: $restored"
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-
-# Slew misses on the new routes
-# Routed again, a few nets come out just over the SDC's limit: on the build of f0be2bd a BUFx3 net of 72 um on
-# M4 read 127.2 ps at SS. Their drivers take the SLVT flavour of the same size, whose layout differs only in its
-# implant, so that no wire moves. Registers and clock gates keep their cells.
-set slew_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers {}
-  foreach corner $corners {
-    report_check_types -max_slew -violators -scenes $corner -no_line_splits > $report_dir/swap_slew_$corner.rpt
-    set file [open $report_dir/swap_slew_$corner.rpt]
-    foreach line [split [read $file] "\n"] {
-      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        set net [get_nets -of_objects $pin]
-      } else {
-        set net [get_nets [[[$block findBTerm $name] getNet] getName]]
-      }
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-    close $file
-  }
-  set swapped 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|ASYNC|SDF|DHL|DLL|ICG)} $master] || ![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> stem]} {
-      continue
-    }
-    replace_cell $name ${stem}_SL
-    dict set swaps $name ${stem}_SL
-    incr swapped
-    incr slew_swaps
-  }
-  if {!$swapped} {
-    break
-  }
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-puts "Drivers swapped to SLVT for slew after routing: $slew_swaps"
 if {[dict size $swaps]} {
   set written [odb::dbDatabase_create]
   odb::read_db $written $::env(OUT_DB)
