@@ -65,13 +65,13 @@ TOP_ECO_VIEWS = BLOCK_LIBS="slow $(SLICE_ECO_VIEWS)/cde_slice_slow.lib typical $
 
 eco-top: $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP_ECO)/final.spef
 
-# The routed base top with the ECO slice's abstract in place of the base slice's
-$(TOP_ECO)/abstract.stamp: eco/abstract.tcl FORCE
+# The routed base top with the ECO slice's abstract in place of the base slice's, and spacing for the north nets
+$(TOP_ECO)/prepare.stamp: eco/prepare_top.tcl FORCE
 	$(stamp)
-$(TOP_ECO)/base.odb: $(TOP)/final.odb $(SLICE_ECO_VIEWS)/cde_slice.lef $(TOP_ECO)/abstract.stamp
-	@echo "abstract.tcl -> $@"
-	@IN_DB=$< OUT_DB=$@ BLOCK_LEF=$(SLICE_ECO_VIEWS)/cde_slice.lef $(OPENROAD) eco/abstract.tcl > $(TOP_ECO)/abstract.log 2>&1 || \
-	  { tail -30 $(TOP_ECO)/abstract.log; exit 1; }
+$(TOP_ECO)/base.odb: $(TOP)/final.odb $(SLICE_ECO_VIEWS)/cde_slice.lef $(TOP_ECO)/prepare.stamp
+	@echo "prepare_top.tcl -> $@"
+	@IN_DB=$< OUT_DB=$@ BLOCK_LEF=$(SLICE_ECO_VIEWS)/cde_slice.lef $(OPENROAD) eco/prepare_top.tcl > $(TOP_ECO)/prepare.log 2>&1 || \
+	  { tail -30 $(TOP_ECO)/prepare.log; exit 1; }
 
 $(TOP_ECO)/final.stamp: STAMP_SETTINGS = $(ECO_SETTINGS)
 $(TOP_ECO)/final.stamp: $(ECO_SCRIPTS) $(TOP_ECO_SDC) $(TOP_SDC) FORCE

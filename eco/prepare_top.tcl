@@ -1,4 +1,6 @@
-# Stepping B's slice abstract in the routed base top, ahead of the top's ECO
+# The routed base top made ready for its ECO: the ECO slice's abstract, and spacing for the north nets
+
+# Slice abstract
 # The base top was placed and routed over the base slice's LEF abstract. The ECO slice keeps its pins and
 # outline, but its obstructions are its own (on the builds of e89dbb4 and 566670c, each of the 12 starts at
 # y = 0.091 um instead of 0.103 um). The slices take the ECO slice's abstract here, so that the ECO routes the
@@ -77,4 +79,25 @@ puts "Slices given the ECO slice's abstract: $swapped"
 foreach box [$eco_master getObstructions] {
   puts [format "  obstruction %-6s from y = %.3f um" [[$box getTechLayer] getName] [expr {[$box yMin] / 1000.0}]]
 }
+
+# North nets
+# A net to a pin on the north edge crosses the upper row of slices on M7 for about 85 um, where the router lays
+# these nets on neighbouring tracks. On the ECO top of 777da65, eg_data[6] ran between eg_data[7] and eg_data[9],
+# 64 nm from each, for 84 um, and read 23.1 fF of wire and 114.9 ps at SS against the ECO's 90 ps; eg_data[7],
+# with one such neighbour, read 16.6 fF. The ECO routes every signal net again, so each north net takes double
+# spacing, which keeps the next track beside it free.
+create_ndr -name north_spacing -spacing {*2} -width {*1}
+set north_spacing [$block findNonDefaultRule north_spacing]
+set die_top [[$block getDieArea] yMax]
+set spaced 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMax] < $die_top} {
+    continue
+  }
+  $net setNonDefaultRule $north_spacing
+  incr spaced
+}
+puts "North nets given double spacing: $spaced"
+
 write_db $::env(OUT_DB)
