@@ -323,3 +323,60 @@ before. Hold reads +0.6 ps into the slices at FF, the thinnest figure.
 The ``in_data`` nets that ran down M3 and M5 are gone: the sign-off run's electrical check finds two pins
 over 120 ps at SS, both 127.2 ps on the net of the output ``eg_data[7]`` (the port and ``_13221_/A2``),
 against 31 on the build of ``0f25cc3``.
+
+Note on the build of ``f0be2bd``: the two pins over 120 ps lie on two nets, not on the net of
+``eg_data[7]`` alone, as the next section shows.
+
+Top build ``c2a2523``: flavour swaps for the last slew misses
+-------------------------------------------------------------
+
+The sign-off run of the build of ``f0be2bd`` left the electrical check open::
+
+  slew/func/SS  2 pins over; worst eg_data[7] 0.1272 ns (at most 0.12), _13221_/A2 0.1272 ns (at most 0.12)
+
+Read on that final database with the flow's timer at SS, which gives the same 127.2 ps, the two pins lie on
+two nets:
+
+- ``eg_data[7]``: the port buffer ``output22784`` (BUFx4) in the spine drives 86.8 um of M7 to its north pin,
+  with 23.3 fF of wire. The router laid it between ``eg_data[6]`` and ``eg_data[9]`` on the next M7 tracks,
+  64 nm from each, for 84 um; ``eg_data[6]``, on the same length with one such neighbour, has 16.4 fF.
+- ``net16430``: a BUFx3 from placement (``place16434``) drives 72 um of M4 to ``_13221_/A2``, with 20.4 fF.
+
+Both nets were routed again after the repair stage had timed them on the routes before it.
+
+First attempt (``ce7c0bc`` and ``98cd991``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output on the north edge would leave the spine with a driver sized for its M7 run. With each of the
+port buffers replaced in the timer on the routes of ``f0be2bd``, the worst north output at SS read:
+
+=========  ====================  ====================
+buffer     ``eg_data[7]``        ``eg_data[124]``
+=========  ====================  ====================
+BUFx4      127.2 ps              117.5 ps
+BUFx6f     103.5 ps              100.9 ps
+BUFx8      96.2 ps               96.6 ps
+BUFx12f    85.8 ps               88.9 ps
+=========  ====================  ====================
+
+The repair stage took the 268 north output buffers to BUFx12f before its repair. The repair first refused
+them (``EST-0104 inconsistent parasitics state``: the estimator had nets to update); the estimate and the
+extracted parasitics are now set again after the resizes. Then the incremental global route of FastRoute,
+which follows the changed nets, ran for 65 minutes on one thread after the legalization without ending, and
+the run was stopped. The north nets cross the upper row where M7 is their only layer, which FastRoute's
+layer assignment handles badly (``cde_top_global_route.rst``); the repair of ``f0be2bd`` had changed few of
+them. The stage was put back as it was.
+
+Fix (``c2a2523``)
+~~~~~~~~~~~~~~~~~
+
+A stage after the repair, ``flow/cde_top/slew_swap.tcl``, extracts the routed database, reads the SDC's
+limit at SS and FF, and gives the driver of each net over it the SLVT flavour of its size. Its layout
+differs only in its implant, so no wire moves and no routing follows. Registers and clock gates keep
+their cells. On the routed database of ``f0be2bd`` (the repair stage's inputs did not change, so make kept
+its database), it swapped two drivers::
+
+  Swapped output22784 from BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL
+  Swapped place16434 from BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL
+  Drivers swapped to SLVT for slew: 2
+  Nets still over the slew limit: 0
