@@ -158,6 +158,18 @@ router violations at the end       0               0
 The base column is as in the table above. The routing note says that sign-off holds the spaced nets to the
 ordinary spacing only, so the rule's wider spacing is the router's, not a checked bar.
 
+Run again with the script of ``c928261``
+----------------------------------------
+
+Two later commits changed ``eco/eco.tcl``: its legalization locks and frees only placed cells, so that
+macros and taps keep their own status (``777da65``), and it reads slack over every path group
+(``c928261``). ``make eco-slice eco-slice-views THREADS=4`` ran the script as it stands on the same slice
+build of ``e89dbb4``, and ``signoff run signoff/cde_slice_eco.toml --record`` gave SIGNOFF PASS again (29
+checks). Every figure is the same as above: setup +2.0 ps at SS, hold +10.2 / +7.8 / +3.8 ps at SS / TT / FF,
+0 pins over 90 ps, 428 changed cells by the ECO's count and 446 by sign-off's, hold buffers 3.99%. The
+abstract that the views write is identical to the file of the run above. ``make checks-slice-eco`` passed
+every check.
+
 Open
 ----
 

@@ -136,8 +136,8 @@ three paths from the top into slices, in both modes, against the 10 ps guard. Th
 to ``update.input_flags[0]``. The ECO's hold repair timed the slices on their views, which hold none of the
 slice's own derates, and the flow keeps a setup margin at the slices' clock pins but no hold margin there.
 
-Open
-~~~~
+Open after that run
+~~~~~~~~~~~~~~~~~~~
 
 - The ECO top must carry the ECO slice's abstract, and the flow's constraints need a hold margin at the
   slice pins, as they have one for setup. Both need a new ECO run of the top.
@@ -148,3 +148,111 @@ Open
   +14.2 ps. The script reads every group since ``c928261``. The base flow's corner report
   (``flow/scripts/tree_reports.tcl``) has the same fault in its corner lines; its ``worst slack`` lines are
   right. It is left as it is until the slice is rebuilt, since it is an input of every stage from the tree on.
+
+
+ECO on the top build of ``c2a2523``
+-----------------------------------
+
+``make eco-top eco-top-views THREADS=8`` on the signed-off top build of ``c2a2523``, with the views of the
+slice ECO run again with the script of ``c928261``, and three changes against the run above:
+
+- ``eco/prepare_top.tcl`` gives the base top's slices the ECO slice's LEF abstract before the ECO, after
+  checking that outline and pins are equal, and drops the base slice's library, so that the database holds
+  one ``cde_slice``: 6 slices swapped, each of the 12 obstructions from y = 0.091 um;
+- the same stage gives the 462 nets to north pins double spacing. On the run above the router had laid
+  ``eg_data[6]`` between ``eg_data[7]`` and ``eg_data[9]`` on the next M7 tracks, 64 nm from each, for
+  84 um: 23.1 fF of wire against 16.6 fF on ``eg_data[7]`` beside it, with one such neighbour;
+- the flow's hold uncertainty at the slices' clock pins is 20 ps, 10 ps over the guard. On the run above the
+  path from ``ingress.ingress_data[80]`` into ``slice[3].core/upd_flags[0]`` read +7.0 ps at FF on the
+  views and -2.1 ps in flat timing.
+
+The repair, on the base's extracted parasitics (the ECO's own report)::
+
+  Slew repair: 504 added, 48 resized; hold buffers at most 250 (0.80%)
+  [INFO RSZ-0046] Found 65 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 83 hold buffers.
+  Changed    635, 2.37% of the base cells
+
+Hold at FF went from -8.1 ps (35 endpoints, with the 20 ps at the slice pins) to +4.1 ps; 25 pins on 25
+nets stayed over 90 ps at SS (worst 117.5 ps), since the repair judges them on the base's routes.
+
+With the north nets spaced, the detailed router took longer than on the run above: its first pass ended at
+7,344 violations after 51 minutes (7,326 before), its second at 835 after 74 minutes, then 468, 1 and 0,
+in 2 hours 22 minutes in all. After routing no setup swap was needed and four drivers took the SLVT
+flavour. The ECO counts 639 changed cells (587 added, 52 resized), 2.39% against the 3% allowance (802);
+hold buffers are 7.25% of cell area.
+
+The ECO's own report on the new routes, on the flow's constraints (20 ps of hold uncertainty at the slice
+pins):
+
+=========  ==========  ==========  ==================================================
+corner     setup WNS   hold WNS    data slew over 90 ps
+=========  ==========  ==========  ==================================================
+SS         +16.1 ps    +12.1 ps    11 pins on 6 nets, worst 232.3 ps
+TT         +155.3 ps   +5.7 ps     4 pins on 4 nets, worst 211.8 ps
+FF         +221.2 ps   +0.5 ps     4 pins on 4 nets, worst 203.3 ps
+=========  ==========  ==========  ==================================================
+
+The slew is worse than on the run above, and the cause is the routes of three north input nets. On the
+base's extracted parasitics the slew repair put a repeater on each of ``tod[57]``, ``in_data[11]`` and
+``in_data[7]``, about halfway along the M7 run. That point lies over the upper row, so the legalizer moved
+each repeater into the spine (the largest move was 74.8 um), and the port now drives the whole run into it.
+FastRoute then gave these changed nets new guides, and they no longer cross the upper row on M7. They go
+round it on M2, M3, M5 and M6:
+
+================  ==========================  ==========================  ====================
+net               base route                  ECO route                   slew at SS
+================  ==========================  ==========================  ====================
+``tod[57]``       85.6 um M7, 4.1 um M6       124.6 um M3, 65.2 um M2,    232.3 ps
+                                              64.8 um M6, 257.4 um in all
+``in_data[11]``   86.2 um M7                  101.1 um M3, 37.6 um M2,    129.4 ps
+                                              37.1 um M6, 177.1 um in all
+``in_data[7]``    85.6 um M7, 3.8 um M6       97.0 um M5, 41.7 um M6,     129.1 ps
+                                              37.8 um M4, 193.5 um in all
+================  ==========================  ==========================  ====================
+
+This is the fault that held FastRoute when the repair stage resized the 268 north output buffers
+(``post_route_repair.rst``): its layer assignment does not keep a north net on M7 over the upper row. The
+output ``eg_data[124]`` (111.0 ps) keeps the base's route, which already runs 86.6 um on M4 beside its M7
+run. The double spacing did keep ``eg_data[6]`` off its neighbours' tracks: it is no longer over 90 ps.
+
+Sign-off, this run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cde_top_eco.toml --record`` gave SIGNOFF OPEN: 29 checks passed, electrical was open::
+
+  OPEN  electrical   slew/func/SS: 11 pins over; worst wire29201/A 0.2323 ns (at most 0.09),
+                     wire29205/A 0.1294 ns (at most 0.09)
+
+The macros check passes with the ECO slice's abstract in the database. ``make checks-top-eco`` passed every
+check, and flat timing of the ECO levels (``bash scripts/flat_timing/run.sh eco``) passes at every corner
+and mode: hold into the slices at FF reads +8.1 ps against the 10 ps guard (-2.1 ps on the run above).
+
+=================================  ==================  ==================  ==================
+cde_top                            base ``c2a2523``    ECO ``777da65``     ECO ``f6ec661``
+=================================  ==================  ==================  ==================
+setup WNS, func, SS / TT / FF      +20.1 / +151.2 /    +19.3 / +155.6 /    +17.1 / +155.3 /
+                                   +223.8 ps           +220.3 ps           +226.5 ps
+hold WNS, func, SS / TT / FF       +18.2 / +11.6 /     +12.7 / +6.5 /      +12.1 / +5.7 /
+                                   +2.0 ps (5 ps)      +1.2 ps (10 ps)     +0.5 ps (10 ps)
+data slew over the bar at SS       0 pins (120 ps)     7 pins (90 ps)      11 pins (90 ps)
+worst data slew at SS              118.1 ps            114.9 ps            232.3 ps
+clock-pin slew at TT               38.2 ps             37.4 ps             37.8 ps
+port-register skew at SS           32.6 ps             31.8 ps             32.4 ps
+cells changed (sign-off)           n/a                 639                 653 (587 added,
+                                                                           52 resized, 14 moved)
+flat hold into the slices at FF    +0.6 ps             -2.1 ps             +8.1 ps
+macros check                       pass                fail (abstract)     pass
+=================================  ==================  ==================  ==================
+
+The base column is the signed-off top build of ``c2a2523``; the ECO of ``777da65`` ran on the build of
+``f0be2bd``, which differs from it in two flavour swaps.
+
+Next attempt
+~~~~~~~~~~~~
+
+The ECO's repair must leave the north nets' topology alone, so that they keep the M7 guides that CUGR gave
+them in the base: no repeater on a north net and no new guide for one. Their drivers have to be sized for
+the M7 run in the base, before its global route, so that the ECO needs no change to them beyond a swap of
+flavour. Double spacing for the north outputs is worth keeping only if its routing time is; on this run it
+took the detailed route from about one hour to 2 hours 22 minutes.

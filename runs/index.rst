@@ -333,3 +333,39 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      -
+   * - ``post_route_repair.rst``, top repair stage with BUFx12f north output buffers (ce7c0bc, 98cd991), stopped in FastRoute's incremental route
+     - top
+     - repair (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``post_route_repair.rst``, top build of c2a2523 (slew swaps after the repair stage) on the slice of e89dbb4, sign-off (SIGNOFF PASS)
+     - top
+     - GDS
+     - +20.1
+     - 0
+     - +2.0
+     -
+     - 0 router violations
+     -
+   * - ``cde_slice_eco.rst``, slice ECO by eco.tcl of commit c928261, sign-off (SIGNOFF PASS)
+     - slice
+     - GDS
+     - +2.0
+     - 0
+     - +3.8
+     -
+     - 0 router violations
+     - 13,831
+   * - ``cde_top_eco.rst``, ECO of the top build c2a2523 with the preparation stage of f6ec661, sign-off (SIGNOFF OPEN, electrical)
+     - top
+     - GDS
+     - +17.1
+     - 0
+     - +0.5
+     -
+     - 0 router violations
+     -

@@ -16,13 +16,14 @@ merges their output onto egress with a sequence number for each channel.
 the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
 their spans in microns.*
 
-**Status at this landing, whose landing checks last ran in full on commit `9c510d6`: not signed off as a whole.** The slice `cde_slice` gives SIGNOFF PASS (slice build of commit
-`e89dbb4`), and so does its stepping-B ECO (`signoff/cde_slice_eco.toml`). The top `cde_top`, built with
-the flow of commit `f0be2bd` on that slice, gives SIGNOFF OPEN: every check passes but electrical, where
-two pins on the net of the output `eg_data[7]` read 127.2 ps against the 120 ps data slew. Flat timing
-of the base passes setup and hold at every corner and mode. The top's stepping-B ECO gives SIGNOFF FAIL:
-its macros check fails on the slice's abstract, seven pins stay over its 90 ps data slew, and flat timing
-of stepping B misses hold by 2.1 ps at FF. Release 1.0 has not been made. What fails stands in
+**Status at this landing, whose landing checks last ran in full on commit `35db92d`: not signed off as a
+whole.** Both base levels give SIGNOFF PASS: the slice `cde_slice` (slice build of commit `e89dbb4`) and
+the top `cde_top` (top build of commit `c2a2523` on that slice). Flat timing of the base passes setup and
+hold at every corner and mode, and the project's checks pass on both levels. The slice's stepping-B ECO
+gives SIGNOFF PASS. The top's stepping-B ECO gives SIGNOFF OPEN, with electrical alone open: it now
+carries the ECO slice's abstract, and flat timing of stepping B passes everywhere, but 11 pins on 6 nets
+stay over its 90 ps data slew at SS, worst 232.3 ps on three north input nets that the ECO's new routes
+took round the upper row of slices. Release 1.0 has not been made: `make signoff` has not run from an empty folder on these builds. What fails stands in
 `signoff/pending` with its figure, and the open items below say why.
 
 ## Targets and results
@@ -33,24 +34,27 @@ Figures name the run that made them. These runs stand behind this table:
   repair stage and the slew stage after detailed routing (`runs/post_route_repair.rst`), then
   `signoff run signoff/cde_slice.toml --record` (SIGNOFF PASS), `make checks-slice` and the scan shift
   simulation of its final netlist.
-- **Top build `f0be2bd`:** the top built from synthesis with the flow of commit `f0be2bd` (routing
+- **Top build `c2a2523`:** the top built from synthesis with the flow of commit `f0be2bd` (routing
   obstructions over the slices' free margins beside the upper row, placement density 0.40, the top's own
   repair stage, 30 ps more setup uncertainty at the slices' clock pins in the flow's constraints, and
   registers moved off the tree's branch nets) on the views of the signed-off slice of `e89dbb4`, at 8
-  threads; then `signoff run signoff/cde_top.toml --record` (SIGNOFF OPEN), `make checks-top`,
+  threads, and then through the slew stage of commit `c2a2523`, which swapped two drivers to SLVT; then
+  `signoff run signoff/cde_top.toml --record` (SIGNOFF PASS), `make checks-top`,
   `bash scripts/flat_timing/run.sh base` and the scan shift simulation (`runs/post_route_repair.rst`,
-  `runs/cde_top_clock_tree.rst`).
-- **Slice ECO `566670c`:** `make eco-slice eco-slice-views THREADS=4` on the slice of `e89dbb4` with the
-  `eco/eco.tcl` of commit `566670c` (every signal net routed again, double spacing on six clock nets, a
-  second feed for an SRAM clock rail, flavour swaps after routing), then
+  `runs/cde_top_clock_tree.rst`). Every stage before the slew stage is that of `f0be2bd`, whose database
+  make kept, since the stages' inputs are unchanged.
+- **Slice ECO `c928261`:** `make eco-slice eco-slice-views THREADS=4` on the slice of `e89dbb4` with the
+  `eco/eco.tcl` of commit `c928261`, the script as it stands (every signal net routed again, double spacing
+  on six clock nets, a second feed for an SRAM clock rail, flavour swaps after routing), then
   `signoff run signoff/cde_slice_eco.toml --record` (SIGNOFF PASS) and `make checks-slice-eco`
-  (`runs/cde_slice_eco.rst`). A later commit changed the script's legalization to leave macros and taps
-  with their own placement status; the slice ECO was not run again with it.
-- **Top ECO `777da65`:** `make eco-top eco-top-views THREADS=8` on the top build `f0be2bd` with the ECO
-  slice's views and the `eco/eco.tcl` of commit `777da65`, then
-  `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF FAIL), `make checks-top-eco` and
-  `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The script has since read slack over
-  every path group (`c928261`); it has not run again.
+  (`runs/cde_slice_eco.rst`). Its figures are those of the run with the script of `566670c`, to the
+  picosecond and the cell.
+- **Top ECO `f6ec661`:** `make eco-top eco-top-views THREADS=8` on the top build `c2a2523` with the views of
+  the slice ECO `c928261`, the `eco/eco.tcl` of `c928261` and the preparation stage and constraints of
+  `f6ec661` (the ECO slice's abstract, double spacing on the north nets, 20 ps of hold uncertainty at the
+  slice pins in the flow), then `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF OPEN, with
+  electrical alone open), `make checks-top-eco` and `bash scripts/flat_timing/run.sh eco`
+  (`runs/cde_top_eco.rst`).
 - **Hand-off:** `make handoff` wrote both levels of both steppings from the builds above to
   `build/handoff/`.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
@@ -85,27 +89,27 @@ typical-only Liberty view with a 10% derate, so every figure that includes it is
 | Slice ECO clock-pin slew at TT | 60 ps | 57.66 ps (`update.merged_record[149]`), with the six spaced clock nets | slice ECO `566670c`, sign-off run and `clock_slew` |
 | Slice ECO changes | at most 3% of instances, no new flops | 446 by sign-off's count (372 added, 56 resized, 18 moved), 428 and 1.05% by the ECO's; frozen and equivalence pass | slice ECO `566670c`, sign-off run |
 | Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | 0.69% worst rail; routing, parasitics and LVS pass; no DRC marker judged in 36 of 153 windows; hold buffers 3.99% | slice ECO `566670c`, sign-off run and `hold_buffers` |
-| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all 27 chains shift in `f0be2bd` | `scripts/scan_shift/run.sh` on the final netlists |
-| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +222.3 at FF in functional mode | top build `f0be2bd`, sign-off run |
-| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | top build `f0be2bd`, sign-off run |
-| Top data slew | 120 ps | 2 pins over at SS, both 127.2 ps on the net of `eg_data[7]` (the port and `_13221_/A2`); 307 pins on 166 nets over 90 ps at SS | top build `f0be2bd`, sign-off run and `data_slew` |
-| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | top build `f0be2bd`, sign-off run and `clock_slew` |
-| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | top build `f0be2bd`, sign-off run |
-| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | slice build `e89dbb4`, top build `f0be2bd`, sign-off runs |
-| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | top build `f0be2bd`, sign-off `synth_cells` and `placed_cells` |
+| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all 27 chains shift in `c2a2523` | `scripts/scan_shift/run.sh` on the final netlists |
+| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +223.8 at FF in functional mode | top build `c2a2523`, sign-off run (SIGNOFF PASS) |
+| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | top build `c2a2523`, sign-off run |
+| Top data slew | 120 ps | 0 pins over at every corner, worst 118.1 ps at SS (`place17585/A`); 305 pins on 166 nets over 90 ps at SS | top build `c2a2523`, sign-off run and `data_slew` |
+| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | top build `c2a2523`, sign-off run and `clock_slew` |
+| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | top build `c2a2523`, sign-off run |
+| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | slice build `e89dbb4`, top build `c2a2523`, sign-off runs |
+| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | top build `c2a2523`, sign-off `synth_cells` and `placed_cells` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
-| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | top build `f0be2bd`, sign-off run |
-| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | top build `f0be2bd` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
-| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | top build `f0be2bd` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
-| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `f0be2bd`, `channels` |
-| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | top build `f0be2bd`, `hold_buffers`, `slvt_share` |
-| Top ECO setup at SS | WNS at least 0 | +19.3 ps at SS, +155.6 at TT, +220.3 at FF in functional mode | top ECO `777da65`, sign-off run (SIGNOFF FAIL on macros, electrical open); `runs/cde_top_eco.rst` |
-| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +12.7 / +6.5 / +1.2 ps at SS / TT / FF | top ECO `777da65`, sign-off run |
-| Top ECO data slew | 90 ps | 7 pins on 5 nets over at SS (worst 114.9 ps at the output `eg_data[6]`, 110.8 ps at `eg_data[124]`), 2 at TT, 1 at FF | top ECO `777da65`, sign-off run and `data_slew` |
-| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.4 ps at clock pins at TT; port registers at most 31.8 ps from the mean | top ECO `777da65`, sign-off run and `clock_slew` |
-| Top ECO changes | at most 3% of instances, no new flops | 639 by sign-off's count (549 added, 75 resized, 15 moved), 624 and 2.33% of 26,743 by the ECO's; frozen, equivalence and goals pass; hold buffers 7.18% | top ECO `777da65`, sign-off run and `hold_buffers` |
-| Top ECO routing, DRC, LVS, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); 1.16% VDD, 0.90% VSS; the macros check fails, since the top's database keeps the base slice's abstract, whose obstructions start 12 nm higher than the ECO slice's | top ECO `777da65`, sign-off run |
-| Flat timing of stepping B | WNS at least 0 at every corner and mode | setup passes everywhere (+2.0 ps inside the slices at SS, +18.0 into them); hold misses by 2.1 ps at FF on 3 paths from the top into slices, against the 10 ps guard | top ECO `777da65` with the slice ECO `566670c`, `scripts/flat_timing/run.sh eco` |
+| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | top build `c2a2523`, sign-off run |
+| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | top build `c2a2523` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
+| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | top build `c2a2523` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
+| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `c2a2523`, `channels` |
+| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | top build `c2a2523`, `hold_buffers`, `slvt_share` |
+| Top ECO setup at SS | WNS at least 0 | +17.1 ps at SS, +155.3 at TT, +226.5 at FF in functional mode | top ECO `f6ec661`, sign-off run (SIGNOFF OPEN, electrical alone open); `runs/cde_top_eco.rst` |
+| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +12.1 / +5.7 / +0.5 ps at SS / TT / FF | top ECO `f6ec661`, sign-off run |
+| Top ECO data slew | 90 ps | 11 pins on 6 nets over at SS, 4 at TT and at FF: worst 232.3 ps at SS at `wire29201/A` on the input `tod[57]`, then 129.4 and 129.1 ps on `in_data[11]` and `in_data[7]`, whose new routes go round the upper row of slices, and 111.0 ps at the output `eg_data[124]` | top ECO `f6ec661`, sign-off run and `data_slew` |
+| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.8 ps at clock pins at TT; port registers at most 32.4 ps from the mean at SS | top ECO `f6ec661`, sign-off run and `clock_slew` |
+| Top ECO changes | at most 3% of instances, no new flops | 653 by sign-off's count (587 added, 52 resized, 14 moved), 639 and 2.39% of 26,743 by the ECO's; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | top ECO `f6ec661`, sign-off run, `hold_buffers` and `slvt_share` |
+| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); the macros check passes with the ECO slice's abstract in the database; 1.16% VDD, 0.90% VSS | top ECO `f6ec661`, sign-off run |
+| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +20.0 into them, +74.8 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +8.1 into them (it was -2.1 on the ECO of `777da65`), +12.2 out of them, +0.5 inside the top; ports -58.8 ps at SS, reported and not judged | top ECO `f6ec661` with the slice ECO `c928261`, `scripts/flat_timing/run.sh eco` |
 
 ## Layout of the repository
 
@@ -157,30 +161,40 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 
 What is not met stands in `signoff/pending` with its figure.
 
-- Top data slew: two pins read 127.2 ps at SS against 120, both on the net of the output `eg_data[7]`, which
-  also feeds `_13221_/A2`. The `in_data` nets that ran down M3 and M5 in the slices' free margins beside
-  the channels (31 pins over 120 ps on the build of `0f25cc3`) are gone since the obstructions cover those
-  margins (`runs/post_route_repair.rst`).
-- Top ECO: the ECO gives SIGNOFF FAIL. Seven pins on five nets stay over its 90 ps data slew at SS, worst the
-  outputs `eg_data[6]` (114.9 ps) and `eg_data[124]` (110.8 ps), whose nets run from port buffers in the
-  spine to the north pins; the ECO's slew repair and its SLVT swaps after routing did not reach them. The
-  macros check fails because the top's database keeps the base slice's abstract: the ECO slice's
-  obstructions start at y = 0.091 um instead of 0.103 um, and the ECO top does not load its abstract.
-  Flat timing of stepping B misses hold by 2.1 ps at FF on three paths from the top's ingress register into
-  slices: the ECO's hold repair timed the slices on their views, which hold none of the slice's derates,
-  and the flow keeps a setup margin at the slice pins but no hold margin (`runs/cde_top_eco.rst`).
-- Flat timing passes, but it leans on a margin: the slices' timing views leave out the slice's own derates
+- Top ECO: SIGNOFF OPEN on its 90 ps data slew, 11 pins on 6 nets at SS. The ECO's slew repair put a
+  repeater halfway along each of the north inputs `tod[57]`, `in_data[11]` and `in_data[7]`; the legalizer
+  moved each off the upper row into the spine, and FastRoute gave the changed nets new guides that go round
+  the upper row on M2 to M6 (177 to 257 um, against 86 um of M7 in the base), up to 232.3 ps. The output
+  `eg_data[124]` (111.0 ps) keeps the base's route, which runs 86.6 um on M4 beside its M7 run. This is the
+  fault that held FastRoute when the base's repair resized the north output buffers: its layer
+  assignment does not keep a north net on M7 over the upper row. The next attempt leaves the north nets'
+  topology to the base, with their drivers sized for the M7 run before the base's global route, and keeps
+  the ECO's repair off them (`runs/cde_top_eco.rst`). Double spacing on the north nets kept `eg_data[6]`
+  under 90 ps but doubled the detailed router's time (2 hours 22 minutes).
+- The top ECO's hold at FF passes by 0.5 ps at sign-off, and flat timing of stepping B by 0.5 ps inside the
+  top and 8.1 ps into the slices.
+- Flat timing passes, but it leans on margins: the slices' timing views leave out the slice's own derates
   (a view written with every derate at 1.0 is identical), so the top's flow times the slices' inputs with
-  30 ps more setup uncertainty than sign-off. On the top build of `0f25cc3` a path into slice 0 read 26.2 ps
-  worse flat than on the views. Hold into the slices reads +0.6 ps flat at FF.
+  30 ps more setup uncertainty than sign-off, and the ECO's flow 10 ps more hold uncertainty. On the top
+  build of `0f25cc3` a path into slice 0 read 26.2 ps worse flat than on the views. Hold into the slices
+  reads +0.6 ps flat at FF on the base.
+- The base top passes its data slew by 1.9 ps (118.1 ps at SS against 120): the repair stage routes every
+  net again after its repair, and its last misses are taken by flavour swaps after routing, not by the
+  repair. The north nets lie on neighbouring M7 tracks over the upper row in the base; driving them with
+  BUFx12f held FastRoute's incremental route for over an hour, and that run was stopped
+  (`runs/post_route_repair.rst`).
 - The slice ECO passes with +2.0 ps of setup at SS, reached by flavour swaps after routing. Its clock nets
   that come near the clock-pin slew bar are routed with double spacing; sign-off holds them to the ordinary
   spacing only, so the wider spacing is the router's and not a checked bar.
 - A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
   3,241 changed nets: 185,000 violations at 20% of the first pass; the slice ECO with every clock net kept:
   58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides.
+- The corner lines of the flow's stage reports (`corners.rpt`, from `flow/scripts/tree_reports.tcl`) read
+  the worst path of the first path group only; their `worst slack` lines read every group. Fixing it
+  reruns every stage from the tree on, so it waits for the next rebuild of the slice.
 - A release run of `make signoff` from an empty folder has not been made on these builds; the last one was
-  the full build of `d6796e5`.
+  the full build of `d6796e5`. By the stage logs of these builds it takes about eight hours in one piece
+  (slice about 3.7 hours, top about 2.5, then both ECOs and four sign-off runs).
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
@@ -188,5 +202,5 @@ What is not met stands in `signoff/pending` with its figure.
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
-- The design as a whole is not signed off. The slice and its ECO give SIGNOFF PASS; the top gives SIGNOFF
-  OPEN on its data slew.
+- The design as a whole is not signed off. The slice, the top and the slice's ECO give SIGNOFF PASS; the
+  top's ECO gives SIGNOFF OPEN on its data slew; release 1.0 has not been made.
