@@ -16,7 +16,7 @@ merges their output onto egress with a sequence number for each channel.
 the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
 their spans in microns.*
 
-**Status at this landing, whose landing checks last ran in full on commit `35db92d`: not signed off as a
+**Status at this landing, whose landing checks last ran in full on commit `1134fd4`: not signed off as a
 whole.** Both base levels give SIGNOFF PASS: the slice `cde_slice` (slice build of commit `e89dbb4`) and
 the top `cde_top` (top build of commit `c2a2523` on that slice). Flat timing of the base passes setup and
 hold at every corner and mode, and the project's checks pass on both levels. The slice's stepping-B ECO
