@@ -73,12 +73,21 @@ $(TOP_ECO)/base.odb: $(TOP)/final.odb $(SLICE_ECO_VIEWS)/cde_slice.lef $(TOP_ECO
 	@IN_DB=$< OUT_DB=$@ BLOCK_LEF=$(SLICE_ECO_VIEWS)/cde_slice.lef $(OPENROAD) eco/prepare_top.tcl > $(TOP_ECO)/prepare.log 2>&1 || \
 	  { tail -30 $(TOP_ECO)/prepare.log; exit 1; }
 
-$(TOP_ECO)/final.stamp: STAMP_SETTINGS = $(ECO_SETTINGS)
-$(TOP_ECO)/final.stamp: $(ECO_SCRIPTS) $(TOP_ECO_SDC) $(TOP_SDC) FORCE
+# The nets to north pins keep their base routes through the repair, and their output drivers are sized first.
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) HOLD_NORTH_NETS=1
+$(TOP_ECO)/routed.stamp: STAMP_SETTINGS = $(TOP_ECO_SETTINGS)
+$(TOP_ECO)/routed.stamp: $(ECO_SCRIPTS) $(TOP_ECO_SDC) $(TOP_SDC) FORCE
 	$(stamp)
-$(TOP_ECO)/final.odb: $(TOP_ECO)/base.odb $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
-	$(call stage,eco/eco.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(ECO_SETTINGS) REPORT_DIR=$(TOP_ECO)/reports \
-	  DEF=$(TOP_ECO)/final.def SPEF=$(TOP_ECO)/reports/routed.spef)
+$(TOP_ECO)/routed.odb: $(TOP_ECO)/base.odb $(TOP_ECO)/routed.stamp $(SLICE_ECO_LIBS)
+	$(call stage,eco/eco.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(TOP_ECO_SETTINGS) REPORT_DIR=$(TOP_ECO)/reports \
+	  DEF=$(TOP_ECO)/routed.def SPEF=$(TOP_ECO)/reports/routed.spef)
+
+# Registers that drive a net still over the slew limit take their SLVT flavour, counted against the base.
+$(TOP_ECO)/final.stamp: eco/register_swap.tcl $(STAGE_SCRIPTS) $(TOP_ECO_SDC) FORCE
+	$(stamp)
+$(TOP_ECO)/final.odb: $(TOP_ECO)/routed.odb $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
+	$(call stage,eco/register_swap.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(ECO_SETTINGS) \
+	  REPORT_DIR=$(TOP_ECO)/reports/swap DEF=$(TOP_ECO)/final.def BASE_DB=$(TOP_ECO)/base.odb)
 
 $(TOP_ECO)/spef.stamp: eco/extract.tcl $(STAGE_SCRIPTS) $(TOP_ECO)/final.odb FORCE
 	$(stamp)

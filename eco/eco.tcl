@@ -171,6 +171,115 @@ estimate_parasitics -placement
 read_parasitics $base_spef $corners
 timing_summary $report_dir base $corners
 
+# Nets that keep their routes
+# At the top, a net to a pin on the north edge crosses the upper row of slices on M7 for about 86 um, and
+# global routing gives it that layer only when the net is routed as a whole (CUGR in the base). On the ECO of
+# f6ec661 the repair put a repeater on three north inputs, the legalizer moved each one into the spine, and
+# FastRoute gave the changed nets new guides round the upper row, 177 to 257 um on M2 to M6 (232.3 ps at SS
+# on tod[57]). Where the level asks for it (HOLD_NORTH_NETS), these nets and their cells are held through the
+# repair and the legalization, so that FastRoute never routes them again and the detailed router takes them
+# from the base's guides. The double spacing that they take before the ECO is what brings their inputs under
+# the limit: in the base, tod[57] and in_data[7] read 10.2 fF of their 16.9 fF from the input beside them.
+set held_nets {}
+set held_cells {}
+if {[info exists ::env(HOLD_NORTH_NETS)] && $::env(HOLD_NORTH_NETS)} {
+  set die_top [[$block getDieArea] yMax]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMax] < $die_top} {
+      continue
+    }
+    lappend held_nets $net
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend held_cells [$iterm getInst]
+      }
+    }
+  }
+  puts "Nets to north pins held: [llength $held_nets], with [llength $held_cells] cells"
+}
+
+# Drivers of the held outputs
+# A north output's driver takes the size that brings the slew at its pin under the repair's target on the
+# base's parasitics, here and not in the repair, since the repair can't change a held net. The new cells are
+# legalized with every other cell locked, before FastRoute's incremental session opens, so that it does not
+# take these nets as changed. The base's parasitics count the coupling to the north net beside each one,
+# which the double spacing takes away, so the sizes lean high. Where no size reaches the target, the
+# strongest is taken.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]] {
+    sta::redirect_string_begin
+    report_slews $pin
+    set values [regexp -all -inline {\d+\.\d+} [sta::redirect_string_end]]
+    if {![llength $values]} {
+      error "no slew was reported at [get_full_name $pin]"
+    }
+    foreach value $values {
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  return $worst
+}
+set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set sized {}
+if {[llength $held_nets]} {
+  set sdc_file [open $::env(SDC)]
+  if {![regexp -line {^set_max_transition ([\d.]+) \[current_design\]} [read $sdc_file] -> slew_limit]} {
+    error "the SDC sets no data slew limit"
+  }
+  close $sdc_file
+  set target [expr {$slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+  set sizing [open $report_dir/north_drivers.rpt w]
+  puts $sizing [format "North output drivers sized to %.1f ps of slew at the pin on the base's parasitics" $target]
+  foreach net $held_nets {
+    set sta_net [get_nets [$net getName]]
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set before [get_property $cell ref_name]
+    set slew [worst_load_slew $sta_net]
+    if {$slew <= $target || ![string match BUF* $before]} {
+      continue
+    }
+    set first [expr {[lsearch $sizes $before] + 1}]
+    set chosen $before
+    set chosen_slew $slew
+    foreach size [lrange $sizes $first end] {
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      set chosen $size
+      set chosen_slew [worst_load_slew $sta_net]
+      if {$chosen_slew <= $target} {
+        break
+      }
+    }
+    dict set sized [get_full_name $cell] $chosen
+    puts $sizing [format "%-16s %-12s %-20s %6.1f ps  %-20s %6.1f ps" [$net getName] [get_full_name $cell] $before \
+      $slew $chosen $chosen_slew]
+  }
+  close $sizing
+  puts "North output drivers sized: [dict size $sized]"
+  puts [exec cat $report_dir/north_drivers.rpt]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sized [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # The sized cells' nets are estimated again from placement, and the base's parasitics read over them.
+  estimate_parasitics -placement
+  read_parasitics $base_spef $corners
+}
+
 # Clock nets near the clock-pin slew bar
 # Routed again, the update unit's merged-record leaf net read 60.3 ps at TT at sign-off, against 60 ps and
 # 58.4 ps in the base, and its wires could not be held through the new route. A clock net whose worst input
@@ -224,7 +333,7 @@ foreach net $clock_nets {
     }
   }
 }
-foreach object [concat $clock_nets $tree_cells] {
+foreach object [concat $clock_nets $tree_cells $held_nets $held_cells] {
   $object setDoNotTouch 1
 }
 set_dont_use {DFF* ASYNC* SDF* DHL* DLL* ICG*}
@@ -250,14 +359,18 @@ timing_summary $report_dir repaired $corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -max_passes 3 -max_utilization 80
 
 # Legalization
-# Cells that the repair left alone are locked, so that only new and resized cells move. Only placed cells are
-# locked and set free again: the macros and taps keep their own status, since a slice set to PLACED at the
-# top's core edge fails the legalizer's padding check (DPL-0011).
+# Cells that the repair left alone are locked, so that only new and resized cells move, and so are the held
+# cells. Only placed cells are locked and set free again: the macros and taps keep their own status, since a
+# slice set to PLACED at the top's core edge fails the legalizer's padding check (DPL-0011).
+set held {}
+foreach inst $held_cells {
+  dict set held [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_cells $name] \
-      && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $held $name] || ([dict exists $base_cells $name] \
+      && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]))} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -267,7 +380,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-foreach object [concat $clock_nets $tree_cells] {
+foreach object [concat $clock_nets $tree_cells $held_nets $held_cells] {
   $object setDoNotTouch 0
 }
 
