@@ -256,3 +256,123 @@ them in the base: no repeater on a north net and no new guide for one. Their dri
 the M7 run in the base, before its global route, so that the ECO needs no change to them beyond a swap of
 flavour. Double spacing for the north outputs is worth keeping only if its routing time is; on this run it
 took the detailed route from about one hour to 2 hours 22 minutes.
+
+
+ECO with the north nets held, commit ``ccab126``
+------------------------------------------------
+
+``make eco-top eco-top-views THREADS=10`` for the ECO stage (``THREADS=4`` for the stages after it), on the
+same top build of ``c2a2523``, the same prepared database (``eco/prepare_top.tcl`` of ``f6ec661``: the ECO
+slice's abstract and double spacing on the 462 north nets) and the same slice ECO views. Two changes against
+the run above.
+
+``eco/eco.tcl`` holds the north nets (``HOLD_NORTH_NETS=1``, set for the top alone). Each net to a pin on
+the north edge, with the cells on it (447), is set dont-touch through the repair and locked through the
+legalization, so that FastRoute's incremental route never takes it as changed and the detailed router
+routes it from the base's CUGR guides. The repair can't change a held net, so the north output drivers
+take their size first, before the incremental session opens: each driver whose pin reads over the repair's
+81 ps target on the base's parasitics takes the smallest of BUFx4 SLVT, BUFx6f, BUFx8 and BUFx12f (LVT,
+then SLVT) that reaches it, legalized with every other cell locked (25 drivers, at most 1.9 um moved; the
+list is ``reports/north_drivers.rpt``). The base's parasitics count the coupling to the north net beside
+each one, which the double spacing takes away, so these sizes lean high::
+
+  eg_data[124]  output22578  BUFx4_ASAP7_75t_L   117.5 ps  BUFx12f_ASAP7_75t_SL  86.6 ps
+  eg_data[7]    output22784  BUFx4_ASAP7_75t_SL  116.5 ps  BUFx12f_ASAP7_75t_SL  83.0 ps
+  eg_data[29]   output22728  BUFx4_ASAP7_75t_L    96.8 ps  BUFx6f_ASAP7_75t_L    79.1 ps
+  (22 more outputs from 92.1 to 94.4 ps, each to BUFx6f_ASAP7_75t_L at 72.9 to 75.0 ps)
+
+The inputs can't be sized: a north input's driver is the port's. In the base, ``tod[57]`` and ``tod[60]``
+lie on neighbouring M7 tracks for their whole run, as do ``in_data[7]`` and ``in_data[11]``, and each
+reads 10.2 fF of its 16.9 fF from the other (92.3 ps at SS on ``tod[57]``). Held on their M7 guides and
+routed with double spacing, they read 10.7 fF and 57 to 60 ps.
+
+A new stage after the ECO, ``eco/register_swap.tcl``, gives a register that drives a net still over the
+limit its SLVT flavour of the same size, which moves no wire and keeps the tree's cells and sinks; it
+counts the changes against the prepared base again. ``eco.tcl`` swaps only other cells after routing. On
+this run it swapped one: the QN net of ``time_of_day_sync.snapshot[13]`` (SDFHx1, 5.4 fF of wire), 94.8 ps
+at SS at its two loads before, 81.8 ps after. Hold at FF on the paths that it starts is +20.4 ps after the
+swap.
+
+The repair, on the base's extracted parasitics::
+
+  North output drivers sized: 25
+  Slew repair: 415 added, 57 resized; hold buffers at most 330 (1.05%)
+  [INFO RSZ-0046] Found 58 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 74 hold buffers.
+  Changed    546, 2.04% of the base cells
+
+Setup at SS fell from +17.1 ps to +4.2 ps in the repair's estimate, at the clock gate
+``egress.head_gate.gate/ENA``, and the setup repair found nothing to change on it (RSZ-0062); the new
+routes gave +12.6 ps. None of the 74 new hold buffers is on a north net: 65 are on nets inside the top, 8
+on outputs of the ingress register and one on a scan input of the west edge.
+
+The detailed router ran 2 hours 26 minutes at 10 threads (its first hour beside a 4-thread run of the slice
+ECO): 7,528 violations after its first pass, then 566, 16, 1 and 0. After routing no setup swap was needed,
+14 drivers took the SLVT flavour in ``eco.tcl``, and the new stage swapped the one register.
+
+Routes of the north nets in the final DEF, against the run above:
+
+================  ===========================  ===================================  ====================
+net               ECO ``f6ec661``              this run                             slew at SS
+================  ===========================  ===================================  ====================
+``tod[57]``       257.4 um on M2, M3 and M6    85.8 um M7, 4.7 um M6                232.3 ps, now 59.6
+``in_data[11]``   177.1 um on M2, M3 and M6    84.9 um M7, 0.8 um M5                129.4 ps, now 57.2
+``in_data[7]``    193.5 um on M4, M5 and M6    85.6 um M7, 3.9 um M6                129.1 ps, now 58.8
+``eg_data[124]``  86.6 um M4 beside its M7     86.8 um M4, 85.5 um M7 (the base's)  111.0 ps, now 87.6
+================  ===========================  ===================================  ====================
+
+The ECO's own report on the final database (``reports/swap``), on the flow's constraints:
+
+=========  ==========  ==========  ========================================
+corner     setup WNS   hold WNS    data slew over 90 ps
+=========  ==========  ==========  ========================================
+SS         +12.6 ps    +11.8 ps    0 nets (before the register swap: 1)
+TT         +153.0 ps   +6.2 ps     0 nets
+FF         +223.6 ps   +0.9 ps     0 nets
+=========  ==========  ==========  ========================================
+
+The margin is thin: the worst data pin reads 89.9 ps at SS (``place17720/A``), and ten pins read 89.0 ps
+or more. The changes count 561 cells (489 added, 72 resized), 2.10% of 26,743 against the 3% allowance
+(802); hold buffers are 7.25% of cell area.
+
+The same ``eco/eco.tcl`` was run on the slice of ``e89dbb4`` in a folder of its own, at 4 threads with the
+slice's settings: its DEF and netlists are byte for byte those of the slice ECO of ``c928261``, and its
+reports are equal, since the held nets are the top's alone.
+
+Sign-off, this run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cde_top_eco.toml --record`` gave SIGNOFF PASS: 30 checks passed, and antenna,
+rebuilt, faults and record had nothing to judge. The electrical lines::
+
+  PASS  electrical   slew/func/SS: 0 pins over; worst place17720/A 0.08991 ns (at most 0.09)
+                     slew/func/TT: 0 pins over; worst eg_data[124] 0.08409 ns (at most 0.09)
+                     slew/func/FF: 0 pins over; worst eg_data[124] 0.08215 ns (at most 0.09)
+
+``make checks-top-eco`` passed every check (worst data pin 89.9 ps at SS, 0 over 90 ps), and flat timing
+of the ECO levels (``bash scripts/flat_timing/run.sh eco``) passes at every corner and mode.
+
+=================================  ==================  ==================  ==================
+cde_top                            base ``c2a2523``    ECO ``f6ec661``     ECO ``ccab126``
+=================================  ==================  ==================  ==================
+setup WNS, func, SS / TT / FF      +20.1 / +151.2 /    +17.1 / +155.3 /    +21.8 / +159.4 /
+                                   +223.8 ps           +226.5 ps           +230.2 ps
+hold WNS, func, SS / TT / FF       +18.2 / +11.6 /     +12.1 / +5.7 /      +11.8 / +6.2 /
+                                   +2.0 ps (5 ps)      +0.5 ps (10 ps)     +0.9 ps (10 ps)
+data slew over the bar at SS       0 pins (120 ps)     11 pins (90 ps)     0 pins (90 ps)
+worst data slew at SS              118.1 ps            232.3 ps            89.9 ps
+clock-pin slew at TT               38.2 ps             37.8 ps             37.3 ps
+port-register skew at SS           32.6 ps             32.4 ps             31.7 ps
+cells changed (sign-off)           n/a                 653 (587 added,     591 (489 added,
+                                                       52 resized,         72 resized,
+                                                       14 moved)           30 moved)
+flat hold into the slices at FF    +0.6 ps             +8.1 ps             +6.9 ps
+flat hold inside the top at FF     +2.0 ps             +0.5 ps             +0.9 ps
+IR drop, VDD / VSS                 1.16% / 0.90%       1.16% / 0.90%       1.16% / 0.90%
+=================================  ==================  ==================  ==================
+
+Sign-off counts 30 moved cells where the ECO's own count finds none, as on the run above (14 against 0);
+the difference was not traced. The worst setup path at SS runs from
+``eg_ready`` to the clock gate ``egress.entry[3].gate.gate/ENA``; the worst hold at FF, +0.9 ps, from
+``merge.column[1].data[207]`` to the scan input of ``egress.entry[2].held[70]``. The data slew passes by
+0.09 ps at SS, so a small change in routing could take it over again.

@@ -369,3 +369,12 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      -
+   * - ``cde_top_eco.rst``, ECO of the top build c2a2523 by eco.tcl and register_swap.tcl of ccab126, north nets held, sign-off (SIGNOFF PASS)
+     - top
+     - GDS
+     - +21.8
+     - 0
+     - +0.9
+     -
+     - 0 router violations
+     -

@@ -110,18 +110,18 @@ cde_top_eco,bench_stream_publish_cycles,19
 cde_top_eco,bench_workload_cycles,5029
 cde_top_eco,bench_workload_end_ns,5003.7
 cde_top_eco,bench_workload_start_ns,256.3
-cde_top_eco,cell_area_um2,3891.24
-cde_top_eco,cells_changed,653
+cde_top_eco,cell_area_um2,3882.32
+cde_top_eco,cells_changed,591
 cde_top_eco,core_area_um2,136618
 cde_top_eco,die_area_um2,138317
 cde_top_eco,excepted_endpoints,380
 cde_top_eco,exceptions,16
-cde_top_eco,hold_slack_ns,0.000484
+cde_top_eco,hold_slack_ns,0.000856
 cde_top_eco,max_delays_ns,14.143
 cde_top_eco,multicycles,19
 cde_top_eco,period_ns,0.943
-cde_top_eco,power_mw,370.803
-cde_top_eco,setup_slack_ns,0.017094
+cde_top_eco,power_mw,370.784
+cde_top_eco,setup_slack_ns,0.021799
 cde_top_eco,synth_cells,26743
 cde_top_eco,timed_endpoints,19676
-cde_top_eco,wire_length_um,501954
+cde_top_eco,wire_length_um,501366

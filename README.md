@@ -16,15 +16,16 @@ merges their output onto egress with a sequence number for each channel.
 the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
 their spans in microns.*
 
-**Status at this landing, whose landing checks last ran in full on commit `1134fd4`: not signed off as a
-whole.** Both base levels give SIGNOFF PASS: the slice `cde_slice` (slice build of commit `e89dbb4`) and
-the top `cde_top` (top build of commit `c2a2523` on that slice). Flat timing of the base passes setup and
-hold at every corner and mode, and the project's checks pass on both levels. The slice's stepping-B ECO
-gives SIGNOFF PASS. The top's stepping-B ECO gives SIGNOFF OPEN, with electrical alone open: it now
-carries the ECO slice's abstract, and flat timing of stepping B passes everywhere, but 11 pins on 6 nets
-stay over its 90 ps data slew at SS, worst 232.3 ps on three north input nets that the ECO's new routes
-took round the upper row of slices. Release 1.0 has not been made: `make signoff` has not run from an empty folder on these builds. What fails stands in
-`signoff/pending` with its figure, and the open items below say why.
+**Status at this landing, whose landing checks last ran in full on this commit: each of the four
+sign-off configurations gives SIGNOFF PASS on its own run, but release 1.0 has not been made.** The base
+slice `cde_slice` (slice build of commit `e89dbb4`), the base top `cde_top` (top build of commit
+`c2a2523`), the slice's stepping-B ECO (`c928261`) and the top's stepping-B ECO (`ccab126`) each give
+SIGNOFF PASS. Flat timing of both steppings passes setup and hold at every corner and mode, and the
+project's checks pass on all four layouts. The top's ECO now holds the nets to the north pins on their
+base routes and sizes their drivers before its repair, and its worst data slew is 89.9 ps at SS against
+90. These runs were made stage by stage on kept builds: `make signoff` has not run from an empty folder on
+them, so the design is not released, and the open items below say what remains. `signoff/pending` is
+empty.
 
 ## Targets and results
 
@@ -49,12 +50,14 @@ Figures name the run that made them. These runs stand behind this table:
   `signoff run signoff/cde_slice_eco.toml --record` (SIGNOFF PASS) and `make checks-slice-eco`
   (`runs/cde_slice_eco.rst`). Its figures are those of the run with the script of `566670c`, to the
   picosecond and the cell.
-- **Top ECO `f6ec661`:** `make eco-top eco-top-views THREADS=8` on the top build `c2a2523` with the views of
-  the slice ECO `c928261`, the `eco/eco.tcl` of `c928261` and the preparation stage and constraints of
+- **Top ECO `ccab126`:** `make eco-top eco-top-views` (10 threads for the ECO stage, 4 after it) on the top
+  build `c2a2523` with the views of the slice ECO `c928261`, the preparation stage and constraints of
   `f6ec661` (the ECO slice's abstract, double spacing on the north nets, 20 ps of hold uncertainty at the
-  slice pins in the flow), then `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF OPEN, with
-  electrical alone open), `make checks-top-eco` and `bash scripts/flat_timing/run.sh eco`
-  (`runs/cde_top_eco.rst`).
+  slice pins in the flow), and the `eco/eco.tcl` and `eco/register_swap.tcl` of `ccab126` (north nets held
+  through the repair with their output drivers sized first; a register's SLVT swap after routing), then
+  `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF PASS), `make checks-top-eco` and
+  `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The `eco/eco.tcl` of `ccab126`, run on the
+  slice in a folder of its own, gives the slice ECO's DEF and netlists byte for byte.
 - **Hand-off:** `make handoff` wrote both levels of both steppings from the builds above to
   `build/handoff/`.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
@@ -103,13 +106,13 @@ typical-only Liberty view with a 10% derate, so every figure that includes it is
 | Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | top build `c2a2523` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
 | Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `c2a2523`, `channels` |
 | Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | top build `c2a2523`, `hold_buffers`, `slvt_share` |
-| Top ECO setup at SS | WNS at least 0 | +17.1 ps at SS, +155.3 at TT, +226.5 at FF in functional mode | top ECO `f6ec661`, sign-off run (SIGNOFF OPEN, electrical alone open); `runs/cde_top_eco.rst` |
-| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +12.1 / +5.7 / +0.5 ps at SS / TT / FF | top ECO `f6ec661`, sign-off run |
-| Top ECO data slew | 90 ps | 11 pins on 6 nets over at SS, 4 at TT and at FF: worst 232.3 ps at SS at `wire29201/A` on the input `tod[57]`, then 129.4 and 129.1 ps on `in_data[11]` and `in_data[7]`, whose new routes go round the upper row of slices, and 111.0 ps at the output `eg_data[124]` | top ECO `f6ec661`, sign-off run and `data_slew` |
-| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.8 ps at clock pins at TT; port registers at most 32.4 ps from the mean at SS | top ECO `f6ec661`, sign-off run and `clock_slew` |
-| Top ECO changes | at most 3% of instances, no new flops | 653 by sign-off's count (587 added, 52 resized, 14 moved), 639 and 2.39% of 26,743 by the ECO's; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | top ECO `f6ec661`, sign-off run, `hold_buffers` and `slvt_share` |
-| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); the macros check passes with the ECO slice's abstract in the database; 1.16% VDD, 0.90% VSS | top ECO `f6ec661`, sign-off run |
-| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +20.0 into them, +74.8 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +8.1 into them (it was -2.1 on the ECO of `777da65`), +12.2 out of them, +0.5 inside the top; ports -58.8 ps at SS, reported and not judged | top ECO `f6ec661` with the slice ECO `c928261`, `scripts/flat_timing/run.sh eco` |
+| Top ECO setup at SS | WNS at least 0 | +21.8 ps at SS, +159.4 at TT, +230.2 at FF in functional mode | top ECO `ccab126`, sign-off run (SIGNOFF PASS); `runs/cde_top_eco.rst` |
+| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | top ECO `ccab126`, sign-off run |
+| Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | top ECO `ccab126`, sign-off run and `data_slew` |
+| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.3 ps at clock pins at TT; port registers at most 31.7 ps from the mean at SS | top ECO `ccab126`, sign-off run and `clock_slew` |
+| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved), 561 and 2.10% of 26,743 by the ECO's; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | top ECO `ccab126`, sign-off run, `hold_buffers` and `slvt_share` |
+| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); macros pass; 1.16% VDD, 0.90% VSS | top ECO `ccab126`, sign-off run |
+| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +16.1 into them, +72.1 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +6.9 into them, +11.9 out of them, +0.9 inside the top; ports -52.0 ps at SS, reported and not judged | top ECO `ccab126` with the slice ECO `c928261`, `scripts/flat_timing/run.sh eco` |
 
 ## Layout of the repository
 
@@ -161,18 +164,13 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 
 What is not met stands in `signoff/pending` with its figure.
 
-- Top ECO: SIGNOFF OPEN on its 90 ps data slew, 11 pins on 6 nets at SS. The ECO's slew repair put a
-  repeater halfway along each of the north inputs `tod[57]`, `in_data[11]` and `in_data[7]`; the legalizer
-  moved each off the upper row into the spine, and FastRoute gave the changed nets new guides that go round
-  the upper row on M2 to M6 (177 to 257 um, against 86 um of M7 in the base), up to 232.3 ps. The output
-  `eg_data[124]` (111.0 ps) keeps the base's route, which runs 86.6 um on M4 beside its M7 run. This is the
-  fault that held FastRoute when the base's repair resized the north output buffers: its layer
-  assignment does not keep a north net on M7 over the upper row. The next attempt leaves the north nets'
-  topology to the base, with their drivers sized for the M7 run before the base's global route, and keeps
-  the ECO's repair off them (`runs/cde_top_eco.rst`). Double spacing on the north nets kept `eg_data[6]`
-  under 90 ps but doubled the detailed router's time (2 hours 22 minutes).
-- The top ECO's hold at FF passes by 0.5 ps at sign-off, and flat timing of stepping B by 0.5 ps inside the
-  top and 8.1 ps into the slices.
+- The top ECO's data slew passes by 0.1 ps at SS (89.9 ps against 90), its hold at FF by 0.9 ps at
+  sign-off, and flat timing of stepping B by 0.9 ps inside the top and 6.9 ps into the slices. A small
+  change in its routes could take the slew over again. It passes because the nets to the north pins keep
+  their base routes: FastRoute's layer assignment does not keep a north net on M7 over the upper row of
+  slices, so a north net that the ECO changed went round the row (up to 257 um and 232.3 ps on the run of
+  `f6ec661`). The north nets' double spacing takes the detailed router from about one hour to about two
+  and a half (`runs/cde_top_eco.rst`).
 - Flat timing passes, but it leans on margins: the slices' timing views leave out the slice's own derates
   (a view written with every derate at 1.0 is identical), so the top's flow times the slices' inputs with
   30 ps more setup uncertainty than sign-off, and the ECO's flow 10 ps more hold uncertainty. On the top
@@ -193,8 +191,9 @@ What is not met stands in `signoff/pending` with its figure.
   the worst path of the first path group only; their `worst slack` lines read every group. Fixing it
   reruns every stage from the tree on, so it waits for the next rebuild of the slice.
 - A release run of `make signoff` from an empty folder has not been made on these builds; the last one was
-  the full build of `d6796e5`. By the stage logs of these builds it takes about eight hours in one piece
-  (slice about 3.7 hours, top about 2.5, then both ECOs and four sign-off runs).
+  the full build of `d6796e5`. By the stage logs of these builds it takes about eight and a half hours in
+  one piece (slice about 3.7 hours, top about 2.5, the top ECO about 2.7, then four sign-off runs), longer
+  than a working session here.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
@@ -202,5 +201,5 @@ What is not met stands in `signoff/pending` with its figure.
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
-- The design as a whole is not signed off. The slice, the top and the slice's ECO give SIGNOFF PASS; the
-  top's ECO gives SIGNOFF OPEN on its data slew; release 1.0 has not been made.
+- The design is not released. All four configurations give SIGNOFF PASS on builds made stage by stage;
+  release 1.0 waits for one `make signoff` from an empty folder.
