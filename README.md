@@ -16,7 +16,8 @@ merges their output onto egress with a sequence number for each channel.
 the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
 their spans in microns.*
 
-**Status at this landing, whose landing checks last ran in full on this commit: each of the four
+**Status at this landing, whose landing checks last ran in full on commit `6d15db2`
+(this commit adds only this line and the heading of the open items to it): each of the four
 sign-off configurations gives SIGNOFF PASS on its own run, but release 1.0 has not been made.** The base
 slice `cde_slice` (slice build of commit `e89dbb4`), the base top `cde_top` (top build of commit
 `c2a2523`), the slice's stepping-B ECO (`c928261`) and the top's stepping-B ECO (`ccab126`) each give
@@ -162,7 +163,7 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 
 ## Open items
 
-What is not met stands in `signoff/pending` with its figure.
+`signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
 - The top ECO's data slew passes by 0.1 ps at SS (89.9 ps against 90), its hold at FF by 0.9 ps at
   sign-off, and flat timing of stepping B by 0.9 ps inside the top and 6.9 ps into the slices. A small
