@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-THREADS ?= 8
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk

@@ -19,6 +19,9 @@ eco-slice: $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.gds $(SLICE_ECO)/final.spef
 $(SLICE_ECO)/final.stamp: STAMP_SETTINGS = $(ECO_SETTINGS)
 $(SLICE_ECO)/final.stamp: $(ECO_SCRIPTS) $(SLICE_ECO_SDC) $(SLICE_SDC) FORCE
 	$(stamp)
+# The slice ECO's recorded run used 4 threads and the top ECO's 10; private keeps the count off the stages
+# that these need.
+$(SLICE_ECO)/final.odb: private override THREADS := 4
 $(SLICE_ECO)/final.odb: $(SLICE)/final.odb $(SLICE_ECO)/final.stamp
 	$(call stage,eco/eco.tcl,$<,$@,$(SLICE_ECO_SDC),$(ECO_SETTINGS) REPORT_DIR=$(SLICE_ECO)/reports \
 	  DEF=$(SLICE_ECO)/final.def SPEF=$(SLICE_ECO)/reports/routed.spef)
@@ -46,7 +49,7 @@ eco-slice-views: $(SLICE_ECO_VIEWS)/cde_slice.lef $(foreach corner,slow typical 
 $(SLICE_ECO)/views.stamp: flow/scripts/block_views.tcl $(STAGE_SCRIPTS) $(SLICE_SDC) $(SLICE_ECO_SDC) \
   $(SLICE_ECO_VIEW_SDC) FORCE
 	$(stamp)
-$(SLICE_ECO_VIEWS)/cde_slice.lef $(SLICE_ECO_VIEWS)/cde_slice_slow.lib: $(SLICE_ECO)/final.odb $(SLICE_ECO)/views.stamp
+$(SLICE_ECO_VIEWS)/cde_slice.lef $(SLICE_ECO_VIEWS)/cde_slice_slow.lib &: $(SLICE_ECO)/final.odb $(SLICE_ECO)/views.stamp
 	@mkdir -p $(SLICE_ECO_VIEWS)
 	CORNERS=slow LIB=$(SLICE_ECO_VIEWS)/cde_slice_slow.lib LEF=$(SLICE_ECO_VIEWS)/cde_slice.lef IN_DB=$< \
 	  SDC=$(SLICE_ECO_VIEW_SDC) $(OPENROAD) flow/scripts/block_views.tcl > $(SLICE_ECO_VIEWS)/slow.log 2>&1
@@ -78,6 +81,7 @@ TOP_ECO_SETTINGS = $(ECO_SETTINGS) HOLD_NORTH_NETS=1
 $(TOP_ECO)/routed.stamp: STAMP_SETTINGS = $(TOP_ECO_SETTINGS)
 $(TOP_ECO)/routed.stamp: $(ECO_SCRIPTS) $(TOP_ECO_SDC) $(TOP_SDC) FORCE
 	$(stamp)
+$(TOP_ECO)/routed.odb: private override THREADS := 10
 $(TOP_ECO)/routed.odb: $(TOP_ECO)/base.odb $(TOP_ECO)/routed.stamp $(SLICE_ECO_LIBS)
 	$(call stage,eco/eco.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(TOP_ECO_SETTINGS) REPORT_DIR=$(TOP_ECO)/reports \
 	  DEF=$(TOP_ECO)/routed.def SPEF=$(TOP_ECO)/reports/routed.spef)
@@ -113,7 +117,7 @@ eco-top-views: $(TOP_ECO_HANDOFF_VIEWS)/cde_top.lef \
 
 $(TOP_ECO)/views.stamp: flow/scripts/block_views.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_ECO_VIEW_SDC) FORCE
 	$(stamp)
-$(TOP_ECO_HANDOFF_VIEWS)/cde_top.lef $(TOP_ECO_HANDOFF_VIEWS)/cde_top_slow.lib: $(TOP_ECO)/final.odb \
+$(TOP_ECO_HANDOFF_VIEWS)/cde_top.lef $(TOP_ECO_HANDOFF_VIEWS)/cde_top_slow.lib &: $(TOP_ECO)/final.odb \
   $(TOP_ECO)/views.stamp $(SLICE_ECO_LIBS)
 	@mkdir -p $(TOP_ECO_HANDOFF_VIEWS)
 	$(TOP_ECO_VIEWS) CORNERS=slow LIB=$(TOP_ECO_HANDOFF_VIEWS)/cde_top_slow.lib LEF=$(TOP_ECO_HANDOFF_VIEWS)/cde_top.lef \

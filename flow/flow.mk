@@ -1,6 +1,8 @@
 # Synthesis and placement of cde_slice and cde_top
 
-THREADS ?= 8
+# Placement and detailed routing repeat exactly only at the same thread count, so the count is fixed here
+# (eco/eco.mk fixes its own stages' counts) and a THREADS on make's command line changes nothing.
+override THREADS := 8
 # DFFHQx4 has no scan twin, so synthesis maps every flop to DFFHQN. The platform sets this list itself, so
 # only the command line can extend it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -170,7 +172,7 @@ slice-views: $(SLICE_VIEWS)/cde_slice.lef $(foreach corner,slow typical fast,$(S
 $(SLICE)/views.stamp: STAMP_SETTINGS = $(SLICE_VIEW_STAGE)
 $(SLICE)/views.stamp: flow/scripts/block_views.tcl $(STAGE_SCRIPTS) $(SLICE_SDC) $(SLICE_VIEW_SDC) FORCE
 	$(stamp)
-$(SLICE_VIEWS)/cde_slice.lef $(SLICE_VIEWS)/cde_slice_slow.lib: $(SLICE_VIEW_DB) $(SLICE)/views.stamp
+$(SLICE_VIEWS)/cde_slice.lef $(SLICE_VIEWS)/cde_slice_slow.lib &: $(SLICE_VIEW_DB) $(SLICE)/views.stamp
 	@mkdir -p $(SLICE_VIEWS)
 	CORNERS=slow LIB=$(SLICE_VIEWS)/cde_slice_slow.lib LEF=$(SLICE_VIEWS)/cde_slice.lef IN_DB=$< SDC=$(SLICE_VIEW_SDC) \
 	  $(OPENROAD) flow/scripts/block_views.tcl > $(SLICE_VIEWS)/slow.log 2>&1
@@ -337,7 +339,7 @@ top-views: $(TOP_HANDOFF_VIEWS)/cde_top.lef $(foreach corner,slow typical fast,$
 
 $(TOP)/views.stamp: flow/scripts/block_views.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TOP_VIEW_SDC) FORCE
 	$(stamp)
-$(TOP_HANDOFF_VIEWS)/cde_top.lef $(TOP_HANDOFF_VIEWS)/cde_top_slow.lib: $(TOP)/final.odb $(TOP)/views.stamp $(SLICE_LIBS)
+$(TOP_HANDOFF_VIEWS)/cde_top.lef $(TOP_HANDOFF_VIEWS)/cde_top_slow.lib &: $(TOP)/final.odb $(TOP)/views.stamp $(SLICE_LIBS)
 	@mkdir -p $(TOP_HANDOFF_VIEWS)
 	$(TOP_ALL_VIEWS) CORNERS=slow LIB=$(TOP_HANDOFF_VIEWS)/cde_top_slow.lib LEF=$(TOP_HANDOFF_VIEWS)/cde_top.lef \
 	  IN_DB=$< SDC=$(TOP_VIEW_SDC) $(OPENROAD) flow/scripts/block_views.tcl > $(TOP_HANDOFF_VIEWS)/slow.log 2>&1

@@ -21,11 +21,19 @@ step() {
   fi
 }
 
+# With no row in signoff/pending the runs apply the release bars, which also compare their figures with
+# runs/signoff.csv; with rows there, they write their figures to it.
+if grep -q '[^[:space:]]' signoff/pending; then
+  mode=--record
+else
+  mode=--release
+fi
+
 # A top's run reads its slice's report, so each slice goes first.
-step signoff-slice signoff run signoff/cde_slice.toml --record --out build/signoff/cde_slice
-step signoff-top signoff run signoff/cde_top.toml --record --out build/signoff/cde_top
-step signoff-slice-eco signoff run signoff/cde_slice_eco.toml --record --out build/signoff/cde_slice_eco
-step signoff-top-eco signoff run signoff/cde_top_eco.toml --record --out build/signoff/cde_top_eco
+step signoff-slice signoff run signoff/cde_slice.toml $mode --out build/signoff/cde_slice
+step signoff-top signoff run signoff/cde_top.toml $mode --out build/signoff/cde_top
+step signoff-slice-eco signoff run signoff/cde_slice_eco.toml $mode --out build/signoff/cde_slice_eco
+step signoff-top-eco signoff run signoff/cde_top_eco.toml $mode --out build/signoff/cde_top_eco
 
 step checks-slice make --no-print-directory checks-slice
 step checks-top make --no-print-directory checks-top

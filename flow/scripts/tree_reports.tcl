@@ -5,8 +5,15 @@ source flow/scripts/reports.tcl
 # Slack by corner
 # Setup is judged at the slow corner and hold at the fast one.
 proc corner_slack {corner delay} {
-  # Path ends are freed by the next search, so each one is read at once.
-  set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0] slack]
+  # Path ends are freed by the next search, so each one is read at once. The search gives the worst path of
+  # each path group, and the worst of them is the corner's.
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
   set failing [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
     -group_path_count 100000 -endpoint_path_count 1]
   set total 0.0
