@@ -76,11 +76,82 @@ images: $(SLICE)/placed.odb $(SLICE)/grt.odb $(TOP)/placed.odb $(TOP)/grt.odb $(
 	$(call picture,flow/scripts/congestion_image.tcl,$(TOP)/grt.odb,runs/images/cde_top_congestion.png)
 	$(call picture,flow/scripts/layout_image.tcl,$(TOP)/final.odb,doc/images/cde_top_final.png)
 
-# Both levels of both steppings to GDS, then sign-off and the project's own checks. It takes hours, so it
-# stays out of CI.
+# Release run: both levels of both steppings to GDS, the hand-off set, sign-off of the four configurations
+# and the project's own checks, then the figure sheet. It takes hours, so it stays out of CI. Three jobs run
+# side by side, so that the slice's ECO and sign-off go on beside the top's layout. Each step keeps its
+# verdict (scripts/signoff_step.sh), so that make can resume the run in the same build folder.
 .PHONY: signoff
-signoff: all eco handoff
-	bash scripts/signoff.sh
+signoff:
+	$(MAKE) --no-print-directory -j3 signoff-steps
+	bash scripts/signoff_summary.sh $(STEPS) figures
+
+# With nothing pending, sign-off applies the release bars, which compare the figures with runs/signoff.csv.
+SIGNOFF_MODE = $(if $(shell grep -v '^[[:space:]]*$$' signoff/pending),,--release)
+STEP = bash scripts/signoff_step.sh
+SIGNOFF_RUN = signoff run -j 4
+# Each step names the built files that it reads, for its key, and the targets that make them.
+SLICE_BUILT = $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/synth.v \
+  $(SLICE_VIEWS)/cde_slice.lef $(SLICE_LIBS)
+SLICE_TARGETS = $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_VIEWS)/cde_slice.lef $(SLICE_LIBS)
+TOP_BUILT = $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/synth.v
+TOP_TARGETS = $(TOP)/final.odb $(TOP)/final.gds
+SLICE_ECO_BUILT = $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.gds $(SLICE_ECO)/final.spef \
+  $(SLICE_ECO_VIEWS)/cde_slice.lef $(SLICE_ECO_LIBS)
+SLICE_ECO_TARGETS = $(SLICE_ECO_BUILT)
+TOP_ECO_BUILT = $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP_ECO)/final.spef
+TOP_ECO_TARGETS = $(TOP_ECO_BUILT)
+STEPS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-slice checks-top checks-slice-eco \
+  checks-top-eco check-faults flat-timing flat-timing-eco scan-shift-slice scan-shift-top four-state handoff
+
+.PHONY: signoff-steps $(addprefix step-,$(STEPS) figures)
+signoff-steps: step-figures
+
+# The slices' sign-off waits for the slice ECO's layout, so that no more than two detailed routes run at once.
+step-signoff-slice: $(SLICE_TARGETS) | $(SLICE_ECO)/final.odb
+	$(STEP) signoff-slice "$(SLICE_BUILT)" $(SIGNOFF_RUN) signoff/cde_slice.toml $(SIGNOFF_MODE) --out $(SIGNOFF_OUT)/cde_slice
+step-signoff-slice-eco: $(SLICE_TARGETS) $(SLICE_ECO_TARGETS)
+	$(STEP) signoff-slice-eco "$(SLICE_BUILT) $(SLICE_ECO_BUILT)" $(SIGNOFF_RUN) signoff/cde_slice_eco.toml $(SIGNOFF_MODE) \
+	  --out $(SIGNOFF_OUT)/cde_slice_eco
+
+# A top's run reads its slice's report, so each slice goes first.
+step-signoff-top: $(SLICE_TARGETS) $(TOP_TARGETS) step-signoff-slice
+	$(STEP) signoff-top "$(SLICE_BUILT) $(TOP_BUILT)" $(SIGNOFF_RUN) signoff/cde_top.toml $(SIGNOFF_MODE) --out $(SIGNOFF_OUT)/cde_top
+step-signoff-top-eco: $(TOP_TARGETS) $(SLICE_ECO_TARGETS) $(TOP_ECO_TARGETS) step-signoff-slice-eco
+	$(STEP) signoff-top-eco "$(TOP_BUILT) $(SLICE_ECO_BUILT) $(TOP_ECO_BUILT) $(SIGNOFF_OUT)/cde_slice_eco/report.json" \
+	  $(SIGNOFF_RUN) signoff/cde_top_eco.toml $(SIGNOFF_MODE) --out $(SIGNOFF_OUT)/cde_top_eco
+
+step-checks-slice: $(SLICE_TARGETS)
+	$(STEP) checks-slice "$(SLICE_BUILT)" bash scripts/checks/run.sh cde_slice
+step-checks-top: $(SLICE_TARGETS) $(TOP_TARGETS)
+	$(STEP) checks-top "$(SLICE_BUILT) $(TOP_BUILT)" bash scripts/checks/run.sh cde_top
+step-checks-slice-eco: $(SLICE_ECO_TARGETS)
+	$(STEP) checks-slice-eco "$(SLICE_ECO_BUILT)" bash scripts/checks/run.sh cde_slice_eco
+step-checks-top-eco: $(SLICE_ECO_TARGETS) $(TOP_ECO_TARGETS)
+	$(STEP) checks-top-eco "$(SLICE_ECO_BUILT) $(TOP_ECO_BUILT)" bash scripts/checks/run.sh cde_top_eco
+step-scan-shift-slice: $(SLICE_TARGETS)
+	$(STEP) scan-shift-slice "$(SLICE_BUILT)" bash scripts/scan_shift/run.sh cde_slice $(SLICE)/final.odb
+step-scan-shift-top: $(SLICE_TARGETS) $(TOP_TARGETS)
+	$(STEP) scan-shift-top "$(SLICE_BUILT) $(TOP_BUILT)" bash scripts/scan_shift/run.sh cde_top $(TOP)/final.odb $(SLICE)/final.odb
+
+# The fault run and flat timing of the base wait until the top ECO is routed, since beside its detailed route
+# and the top's sign-off they could take the machine out of memory.
+step-check-faults: $(SLICE_TARGETS) $(TOP_TARGETS) | $(TOP_ECO)/routed.odb
+	$(STEP) check-faults "$(SLICE_BUILT) $(TOP_BUILT)" bash scripts/checks/faults.sh
+step-flat-timing: $(SLICE_TARGETS) $(TOP_TARGETS) | $(TOP_ECO)/routed.odb
+	$(STEP) flat-timing "$(SLICE_BUILT) $(TOP_BUILT)" bash scripts/flat_timing/run.sh base
+step-flat-timing-eco: $(SLICE_ECO_TARGETS) $(TOP_ECO_TARGETS)
+	$(STEP) flat-timing-eco "$(SLICE_ECO_BUILT) $(TOP_ECO_BUILT)" bash scripts/flat_timing/run.sh eco
+step-four-state:
+	$(STEP) four-state "" bash tests/four_state/run.sh
+
+# The hand-off set is written again whenever make signoff runs.
+step-handoff: handoff
+	$(STEP) handoff "$(HANDOFF)/SHA256SUMS" true
+
+# The figure sheet reads every run above, so it comes last.
+step-figures: $(addprefix step-,$(STEPS))
+	$(STEP) figures "$(foreach name,cde_slice cde_top cde_slice_eco cde_top_eco,$(SIGNOFF_OUT)/$(name)/report.json)" \
+	  make --no-print-directory figures
 
 # Figure sheet of base against ECO, from the sign-off runs and checks under build/
 FIGURES_RUN ?= $(shell git describe --always --dirty)

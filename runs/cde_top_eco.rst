@@ -371,8 +371,13 @@ flat hold inside the top at FF     +2.0 ps             +0.5 ps             +0.9 
 IR drop, VDD / VSS                 1.16% / 0.90%       1.16% / 0.90%       1.16% / 0.90%
 =================================  ==================  ==================  ==================
 
-Sign-off counts 30 moved cells where the ECO's own count finds none, as on the run above (14 against 0);
-the difference was not traced. The worst setup path at SS runs from
+Sign-off counts 30 moved cells where the ECO's own count finds none, as on the run above (14 against 0).
+We listed every instance's master, origin and orientation in the base top, the prepared database, the
+repair stage's database and the final one, and compared them. The preparation and the register swap move
+nothing. The 30 cells that moved are all among the 72 resized ones: each took a wider master, and the
+legalizer shifted it by up to 1.9 um to fit: 20 of the north output drivers (19 BUFx4 to BUFx6f, one to
+BUFx12f), five BUFx2 to BUFx3, three inverters and two NOR2 gates. Sign-off counts such a cell as resized and as moved, and the ECO counts it once, so the
+ECO changed 561 distinct cells. The worst setup path at SS runs from
 ``eg_ready`` to the clock gate ``egress.entry[3].gate.gate/ENA``; the worst hold at FF, +0.9 ps, from
 ``merge.column[1].data[207]`` to the scan input of ``egress.entry[2].held[70]``. The data slew passes by
 0.09 ps at SS, so a small change in routing could take it over again.

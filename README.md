@@ -111,7 +111,7 @@ typical-only Liberty view with a 10% derate, so every figure that includes it is
 | Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | top ECO `ccab126`, sign-off run |
 | Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | top ECO `ccab126`, sign-off run and `data_slew` |
 | Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.3 ps at clock pins at TT; port registers at most 31.7 ps from the mean at SS | top ECO `ccab126`, sign-off run and `clock_slew` |
-| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved), 561 and 2.10% of 26,743 by the ECO's; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | top ECO `ccab126`, sign-off run, `hold_buffers` and `slvt_share` |
+| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved, the 30 among the resized ones), 561 distinct cells and 2.10% of 26,743; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | top ECO `ccab126`, sign-off run, `hold_buffers` and `slvt_share` |
 | Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); macros pass; 1.16% VDD, 0.90% VSS | top ECO `ccab126`, sign-off run |
 | Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +16.1 into them, +72.1 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +6.9 into them, +11.9 out of them, +0.9 inside the top; ports -52.0 ps at SS, reported and not judged | top ECO `ccab126` with the slice ECO `c928261`, `scripts/flat_timing/run.sh eco` |
 
@@ -144,7 +144,7 @@ protocol models also need `rumur`, which `make model` installs from the Debian a
 | `make slice-place`, `make top-place` | synthesis through detailed placement of each level |
 | `make slice-final`, `make top-final` | clock tree, routing, fill and GDS of each level |
 | `make handoff` | GDS, abstract, Liberty and SPEF for each corner, netlists with and without physical cells, and constraints of each mode, for both levels of both steppings in `build/handoff/` |
-| `make signoff` | `make all`, `make eco` and `make handoff`, then `signoff run` on the four configurations, the project's own checks and the figure sheet (`scripts/signoff.sh`), for hours |
+| `make signoff` | the release run: `make all`, `make eco` and `make handoff`, then `signoff run` on the four configurations, the project's own checks and the figure sheet, three jobs side by side, for hours; each step keeps its verdict under `build/signoff/steps` (`scripts/signoff_step.sh`), so that make resumes an interrupted run in the same build folder |
 | `make figures` | `doc/figures.rst`, base against ECO at each level, from the sign-off runs and checks under `build/` (`scripts/figures.py`) |
 | `make checks-slice`, `make checks-top`, `make checks-slice-eco`, `make checks-top-eco`, `make check-faults` | the project's own checks on the final layouts, and each on a bad input |
 | `make flat-timing`, `make flat-timing-eco` | setup and hold across the hierarchy, every corner and mode, of the base and of stepping B |
