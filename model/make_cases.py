@@ -273,6 +273,24 @@ def conflation_case():
     return timeline
 
 
+# Neighbouring local indices 2k + 1 and 2k + 2 of slice 0, for every k
+PAIRED_ROUNDS = [(2 * k + 1, 2 * k + 2) for k in range(63)]
+
+
+def paired_packet_case():
+    """Two instruments of a slice that change before the same tick leave in one packet."""
+    timeline = Timeline()
+    interval = 32
+    ticks = timeline.set_interval(0, interval)
+    for k, indices in enumerate(PAIRED_ROUNDS):
+        timeline.wait_until(ticks[k] - interval // 2)
+        for n, index in enumerate(indices):
+            timeline.put(update_beat(instrument(0, index), BID, PRICE | QUANTITY, 500 + 10 * k + n, 20 + n))
+    timeline.wait_until(ticks[len(PAIRED_ROUNDS) - 1] + interval)
+    timeline.check_ticks()
+    return timeline
+
+
 def status_case():
     timeline = Timeline()
     timeline.wait(4)
@@ -331,6 +349,7 @@ CASES = {
     "largest_message": largest_message_case,
     "pack_offsets": pack_offsets_case,
     "conflation": conflation_case,
+    "paired_packet": paired_packet_case,
     "status_reads": status_case,
     "dropped_updates": dropped_updates_case,
 }
@@ -346,6 +365,10 @@ def largest_offsets(receiver):
                 offsets.add(position % BEAT_BYTES)
             position += length
     return offsets
+
+
+def paired_groups(receiver):
+    return [tuple(sorted(index for _, index, _, _ in packet.messages)) for packet in receiver.packets]
 
 
 def write_case(name, timeline, directory, report=True):
@@ -381,6 +404,8 @@ def main(directory=CASE_DIRECTORY, report=True):
     os.makedirs(directory, exist_ok=True)
     for name, build in CASES.items():
         receiver = write_case(name, build(), directory, report)
+        if name == "paired_packet" and paired_groups(receiver) != PAIRED_ROUNDS:
+            raise AssertionError("paired_packet packets hold %s" % paired_groups(receiver))
         if name == "pack_offsets" and len(largest_offsets(receiver)) != BEAT_BYTES:
             raise AssertionError("pack_offsets misses offsets %s"
                                  % sorted(set(range(BEAT_BYTES)) - largest_offsets(receiver)))

@@ -1457,6 +1457,10 @@ module cde_tb;
   // picked without last while the second can still be picked. The second is moved to channel 3, whose
   // long interval parks it, by a write that lands on the edge of that pick. The tracker then finds
   // nothing on channel 1 and must close the packet with a close token. Each slice takes its own tick.
+  //
+  // A close token reads and writes no record. The first instrument carries a full record into the
+  // scan, and afterwards every instrument is changed in every field, so a token that disturbed any
+  // last-published record would give a wrong delta and a wrong book.
   task automatic close_token();
     int spacing;
     int first[SLICES];
@@ -1472,6 +1476,12 @@ module cde_tb;
     for (int s = 0; s < SLICES; s++) begin
       first[s] = 2 * SLICES + s;
       second[s] = 3 * SLICES + s;
+      set_record(first[s], far_record(first[s]));
+    end
+
+    // The full records go out before the moves, which must leave the pointer on the second instrument
+    quiesce();
+    for (int s = 0; s < SLICES; s++) begin
       send(write_beat(first[s], 1));
       send(write_beat(second[s], 1));
     end
@@ -1522,6 +1532,10 @@ module cde_tb;
       sb.fail($sformatf("close token seen in %0d of %0d slices", sb.close_tokens, SLICES));
     sb.close_expected.delete();
 
+    // Every book follows after the tokens
+    for (int i = 0; i < INSTRUMENTS; i++) set_record(i, far_record(i));
+    check_state();
+
     for (int s = 0; s < SLICES; s++) send(write_beat(second[s], 1));
     check_state();
   endtask
@@ -1550,11 +1564,56 @@ module cde_tb;
       sb.fail($sformatf("burst over %0d instruments published its first message after %0d cycles", width, delay));
   endtask
 
+  // One instrument is picked on channel 0 just as a burst over three others takes the read port, and a
+  // fourth, on channel 1, changes during the burst. The burst's instruments are parked on channel 3,
+  // whose long interval keeps them out of the scan. Once the burst ends, the two waiting instruments
+  // must be published on consecutive free cycles, so their one-beat packets leave one cycle apart.
+  task automatic burst_release();
+    int held;
+    int moved;
+    int parked[3];
+    int held_count;
+    int moved_count;
+    int gap;
+
+    for (int s = 0; s < SLICES; s++) begin
+      send(write_beat(70 * SLICES + s, 0));
+      send(write_beat(71 * SLICES + s, 1));
+      for (int k = 0; k < 3; k++) send(write_beat((72 + k) * SLICES + s, 3));
+    end
+    quiesce();
+    send(write_beat(ADDRESS_INTERVAL + 3, 20000));
+
+    for (int s = 0; s < SLICES; s++) begin
+      held = 70 * SLICES + s;
+      moved = 71 * SLICES + s;
+      for (int k = 0; k < 3; k++) parked[k] = (72 + k) * SLICES + s;
+      held_count = sb.message_count[held];
+      moved_count = sb.message_count[moved];
+
+      // Every burst update reads the book, since none repeats within three cycles
+      send(flag_change(held));
+      for (int k = 0; k < 12; k++)
+        if (k == 3) send(flag_change(moved));
+        else send(update_beat(parked[k % 3], 1'b0, 4'h1, 32'(100 * s + k + 1), 0, 0, 0));
+      wait_message(held, held_count + 1);
+      wait_message(moved, moved_count + 1);
+      gap = int'(sb.last_message_edge[moved] - sb.last_message_edge[held]);
+      if (gap != 1)
+        sb.fail($sformatf("slice %0d: after the burst, instrument %0d left %0d cycles after instrument %0d",
+                          s, moved, gap, held));
+      cycles(40);
+    end
+    send(write_beat(ADDRESS_INTERVAL + 3, 0));
+    check_state();
+  endtask
+
   task automatic run_burst();
     burst("one", 1, 150, 2);
     burst("two", 2, 150, 3);
     burst("many", 8, 150, 4);
     burst("three", 3, 150, 5);
+    burst_release();
 
     // Bursts with gaps, then every slice
     for (int round = 0; round < 6; round++) begin
@@ -1703,7 +1762,7 @@ module cde_tb;
     int beats;
 
     names = '{"fields_bid", "fields_ask", "channels", "largest_message", "pack_offsets", "conflation",
-              "status_reads", "dropped_updates"};
+              "paired_packet", "status_reads", "dropped_updates"};
     foreach (names[n]) begin
       for (int k = 0; k < CASE_LINES; k++) begin
         stimulus[k] = {132{1'b1}};

@@ -74,7 +74,7 @@ typical-only Liberty view with a 10% derate, so every figure that includes it is
 | Egress drain with packets waiting | 100% of cycles | 100% | bench `+test=drain` (`bench_drain_beat_pct`) |
 | Ingress to egress latency | 16 cycles, counting one cycle for each register stage | 16, with or without a channel move, every slice and channel | bench `+test=latency` (`bench_latency_cycles`) |
 | Bench runs | all pass | 16 of 16 | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 95%; slice 100% and 95% | `make function`; the slice's draw by `signoff run signoff/cde_slice.toml --only lock,design,bench,mutants` with the bench of this commit |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `make function` |
 | No control output unknown after reset | none | none, each reset alone and both | `tests/four_state/run.sh` |
 | Slice setup at SS, routed | WNS at least 0 | +15.6 ps | slice build `e89dbb4`, sign-off run (SIGNOFF PASS) |
@@ -198,6 +198,13 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
+- One control mutant of the slice's draw survives: `pick_read` of the tracker held at 1 (the value after
+  `end else if (pick_free)`). That signal only enables the SRAM reads, and every read whose data is used
+  follows a read that the design makes anyway, so the mutant adds only idle reads. With it patched into
+  slice 0 the bench passes, and a trace of slice 0's ports over 72,622 cycles matches the design's.
+  Three other survivors of that draw are now caught by bench cases: the pairs of instruments that must
+  share a packet (`paired_packet`), the release of waiting instruments after a burst (`burst_release`),
+  and the books after close tokens (`close_token`).
 - The steady-stream bench case bounds another channel's wait only while the streaming channel sometimes
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
