@@ -378,3 +378,12 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      -
+   * - ``release_1_0.rst``, ``make signoff`` from an empty folder (commits a5b9efc and 5366744), under way
+     - slice
+     - sign-off of the slice and the slice ECO (SIGNOFF PASS, release bars); the top to GDS
+     - +15.6
+     - 0
+     - +5.4
+     -
+     - 0 router violations
+     -

@@ -16,17 +16,15 @@ merges their output onto egress with a sequence number for each channel.
 the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
 their spans in microns.*
 
-**Status at this landing, whose landing checks last ran in full on commit `6d15db2`
-(this commit adds only this line and the heading of the open items to it): each of the four
-sign-off configurations gives SIGNOFF PASS on its own run, but release 1.0 has not been made.** The base
-slice `cde_slice` (slice build of commit `e89dbb4`), the base top `cde_top` (top build of commit
-`c2a2523`), the slice's stepping-B ECO (`c928261`) and the top's stepping-B ECO (`ccab126`) each give
-SIGNOFF PASS. Flat timing of both steppings passes setup and hold at every corner and mode, and the
-project's checks pass on all four layouts. The top's ECO now holds the nets to the north pins on their
-base routes and sizes their drivers before its repair, and its worst data slew is 89.9 ps at SS against
-90. These runs were made stage by stage on kept builds: `make signoff` has not run from an empty folder on
-them, so the design is not released, and the open items below say what remains. `signoff/pending` is
-empty.
+**Status at this landing, whose landing checks last ran in full on commit `5366744`
+(this commit adds only records and documents to it): release 1.0 is under way and not yet made.** Each of
+the four sign-off configurations gives SIGNOFF PASS on the builds listed below. The release run, one
+`make signoff` from an empty build folder, began on commit `a5b9efc` and continues on `5366744`. By the
+end of this session it had rebuilt the slice, the slice ECO and the top to GDS and timing views, each
+byte for byte as the builds below, and `signoff run --release` gave SIGNOFF PASS on the slice and on the slice ECO. The
+top ECO, the two top-level sign-off runs, flat timing, the hand-off set and the figure sheet follow when
+make resumes in the same folder (`runs/release_1_0.rst`). Until then the design is not released.
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -59,6 +57,9 @@ Figures name the run that made them. These runs stand behind this table:
   `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF PASS), `make checks-top-eco` and
   `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The `eco/eco.tcl` of `ccab126`, run on the
   slice in a folder of its own, gives the slice ECO's DEF and netlists byte for byte.
+- **Release run (under way):** `make signoff` from an empty build folder, begun on `a5b9efc` and continued
+  on `5366744` (`runs/release_1_0.rst`). Its slice, slice ECO and top stages so far equal the builds above
+  byte for byte, and `signoff run --release` gave SIGNOFF PASS on `cde_slice` and `cde_slice_eco`.
 - **Hand-off:** `make handoff` wrote both levels of both steppings from the builds above to
   `build/handoff/`.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
@@ -74,7 +75,7 @@ typical-only Liberty view with a 10% derate, so every figure that includes it is
 | Egress drain with packets waiting | 100% of cycles | 100% | bench `+test=drain` (`bench_drain_beat_pct`) |
 | Ingress to egress latency | 16 cycles, counting one cycle for each register stage | 16, with or without a channel move, every slice and channel | bench `+test=latency` (`bench_latency_cycles`) |
 | Bench runs | all pass | 16 of 16 | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 95%; slice 100% and 95% | `make function`; the slice's draw by `signoff run signoff/cde_slice.toml --only lock,design,bench,mutants` with the bench of this commit |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 95%; slice 100% and 95% | `make function`; the slice's own draw in the release run's slice sign-off (`5366744`) |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `make function` |
 | No control output unknown after reset | none | none, each reset alone and both | `tests/four_state/run.sh` |
 | Slice setup at SS, routed | WNS at least 0 | +15.6 ps | slice build `e89dbb4`, sign-off run (SIGNOFF PASS) |
@@ -188,13 +189,13 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 - A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
   3,241 changed nets: 185,000 violations at 20% of the first pass; the slice ECO with every clock net kept:
   58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides.
-- The corner lines of the flow's stage reports (`corners.rpt`, from `flow/scripts/tree_reports.tcl`) read
-  the worst path of the first path group only; their `worst slack` lines read every group. Fixing it
-  reruns every stage from the tree on, so it waits for the next rebuild of the slice.
-- A release run of `make signoff` from an empty folder has not been made on these builds; the last one was
-  the full build of `d6796e5`. By the stage logs of these builds it takes about eight and a half hours in
-  one piece (slice about 3.7 hours, top about 2.5, the top ECO about 2.7, then four sign-off runs), longer
-  than a working session here.
+- Release 1.0 is not made. The release run has rebuilt the slice, the slice ECO and the top, passed its
+  slice-level steps, and stopped with the session (`runs/release_1_0.rst`). The next session resumes it
+  with `make signoff` in the same build folder, where each finished stage and passed step is kept while
+  its inputs are unchanged. What remains takes about three and a half hours by this run's stage times and
+  the recorded runs: the top ECO (about two and a half hours, most of it in detailed routing with the
+  north nets' double spacing), the two top-level sign-off runs (about 45 minutes each, the base's beside
+  the ECO), flat timing, the hand-off set and the figure sheet.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
@@ -209,5 +210,3 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
   stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
-- The design is not released. All four configurations give SIGNOFF PASS on builds made stage by stage;
-  release 1.0 waits for one `make signoff` from an empty folder.
