@@ -378,9 +378,9 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      -
-   * - ``release_1_0.rst``, ``make signoff`` from an empty folder (commits a5b9efc and 5366744), under way
+   * - ``release_1_0.rst``, ``make signoff`` from an empty folder (first start on a5b9efc and 5366744, folder lost; second start on 044038f), under way
      - slice
-     - sign-off of the slice and the slice ECO (SIGNOFF PASS, release bars); the top to GDS
+     - second start: sign-off of the slice, the slice ECO and the top (SIGNOFF PASS, release bars), every base check and flat timing; top ECO stopped in detailed routing
      - +15.6
      - 0
      - +5.4

@@ -3,10 +3,10 @@ Release run of make signoff
 
 Release 1.0 is one ``make signoff`` from an empty build folder: both levels of both steppings to GDS, the
 hand-off set, ``signoff run --release`` on the four configurations, the project's checks and flat timing,
-then the figure sheet. This record follows that run.
+then the figure sheet. This record follows that run. It has not finished.
 
-How it was run
---------------
+First start
+-----------
 
 The run began on a clean clone of commit ``a5b9efc`` with an empty build folder, at 02:26 on the
 machine's clock. That commit fixed each layout stage's thread count in make (8, the slice ECO 4, the top
@@ -21,9 +21,6 @@ folder:
 
 Neither commit changes an input of a layout stage, so make reran no finished stage: every stage's stamp
 was unchanged.
-
-Repeatability
--------------
 
 We compared each stage's output with the build that the last sign-off runs used.
 
@@ -48,39 +45,93 @@ The corner lines of the stage reports now read the worst path over every path gr
 stage they read setup +17.0 ps at SS, where the first group alone had read +371.9 ps, and hold +2.0 ps at
 FF as before.
 
+The first start was stopped with the top ECO's repair stage, the top's scan shift and the top's sign-off
+still running. Its build folder was then lost with the machine, so the run had to begin again.
+
+Second start
+------------
+
+The run began again on a clean clone of commit ``044038f`` with an empty build folder, at 08:12 on a new
+machine of the same kind. That commit changes only documents and records against ``5366744``.
+
+Every layout stage repeats the first start. The recorded builds were lost with the first folder, so we
+compared the figures instead. The stage reports and the sign-off figures are the same to the last digit:
+
+=================================  ==========================  ==========================
+Figure                             second start                ``runs/signoff.csv``
+=================================  ==========================  ==========================
+slice setup and hold WNS           +15.607 / +5.438 ps         +15.607 / +5.438 ps
+slice cell area, power             5,544.77 um2, 60.145 mW     5,544.77 um2, 60.1454 mW
+slice ECO setup and hold WNS       +2.014 / +3.773 ps          +2.014 / +3.773 ps
+slice ECO cells changed            446                         446
+top setup and hold WNS             +20.077 / +2.006 ps         +20.077 / +2.006 ps
+top cell area, power               3,834.73 um2, 370.672 mW    3,834.73 um2, 370.672 mW
+top, final stage, SS setup, FF     +17.0 ps, +2.0 ps           +17.0 ps, +2.0 ps (first start)
+hold
+=================================  ==========================  ==========================
+
+These are the SHA-256 prefixes of the outputs, for the next comparison:
+
+===========================  ==================
+File                         SHA-256 prefix
+===========================  ==================
+slice ``final.def``          ``047df83e87effa95``
+slice ``final.v``            ``2f2c7e71bb34dfb5``
+slice ECO ``final.def``      ``f27d202d5e9f8371``
+top ``final.def``            ``998c0889f39512b3``
+top ``final.v``              ``6e0c00da69418fa3``
+===========================  ==================
+
+The top ECO's repair stage began at 12:19. Its repair made the changes of the recorded run (415 repeaters
+and 74 hold buffers), but the stage can't end in less than about two and a half hours, most of it in
+detailed routing, and the run had to stop before then. So we stopped it at 12:29, four minutes into the
+router's first pass, and gave its memory to the two base steps that wait for it (the fault run of the project's
+checks and flat timing of the base). These were run by hand with make's own arguments, so that their
+keys are the ones that make computes, and make keeps their verdicts.
+
 Stage times
 -----------
 
-===================================  ==================  ==================================================
-Part                                 Wall time           Notes
-===================================  ==================  ==================================================
-slice, synthesis to GDS and views    2 h 20 min          detailed route 30 min, repair stage 40, slew 46
-slice ECO                            1 h 27 min          beside the top's placement and detailed route
-top, synthesis to GDS and views      2 h 37 min          detailed route 70 min, repair stage 64
-top ECO                              not finished        the recorded run took about 2 h 30 min
-===================================  ==================  ==================================================
+===================================  =================  =================  ==============================
+Part                                 first start        second start       Notes
+===================================  =================  =================  ==============================
+slice, synthesis to GDS and views    2 h 20 min         2 h 03 min         detailed route 28 min, repair
+                                                                           stage 31, slew 39 (second)
+slice ECO                            1 h 27 min         1 h 13 min         beside the top's layout
+top, synthesis to GDS and views      2 h 37 min         2 h 02 min         detailed route 51 min, repair
+                                                                           stage 49 (second)
+top ECO                              not finished       not finished       the recorded run took about
+                                                                           2 h 30 min
+===================================  =================  =================  ==============================
 
-Steps at the end of this session
---------------------------------
+From an empty folder the whole run takes about seven and a half hours on this machine: the slice, then the
+top, then the top ECO, each about two hours or more, then the top ECO's sign-off. It has to be resumed in
+the same folder at least once.
+
+Steps
+-----
 
 ==================  ============================================================  =========
-Step                Result                                                        Wall time
+Step                Result, second start                                          Wall time
 ==================  ============================================================  =========
-four-state          passed                                                        6 s
-scan-shift-slice    passed, the four chains of the final netlist                  166 s
-checks-slice        passed                                                        297 s
-signoff-slice       SIGNOFF PASS with the release bars, 29 checks                 1,270 s
-signoff-slice-eco   SIGNOFF PASS with the release bars, 30 checks                 1,331 s
-checks-slice-eco    passed                                                        305 s
-checks-top          passed                                                        360 s
-scan-shift-top      running when the session ended
-signoff-top         running when the session ended
-top ECO             repair stage running when the session ended
+four-state          passed                                                        4 s
+scan-shift-slice    passed, the four chains of the final netlist                  160 s
+checks-slice        passed                                                        306 s
+signoff-slice       SIGNOFF PASS with the release bars, 29 checks                 1,326 s
+signoff-slice-eco   SIGNOFF PASS with the release bars, 30 checks                 1,262 s
+checks-slice-eco    passed                                                        252 s
+checks-top          passed                                                        256 s
+scan-shift-top      passed                                                        643 s
+check-faults        passed, each check caught on its bad input                    117 s
+flat-timing         passed at every corner and mode                               980 s
+signoff-top         SIGNOFF PASS with the release bars, 30 checks                 4,898 s
+top ECO             stopped in detailed routing, as above
 ==================  ============================================================  =========
 
-Sign-off of the slice and of the slice ECO applied the release bars, with no pending row, and compared
-their figures with the record within 2%: both gave SIGNOFF PASS (29 and 30 checks). Their mutant draws
-caught 30 of 30, and 19 of 20 in control, with the bench of ``5366744``.
+Flat timing of the base reads hold +0.6 ps into the slices at FF (``top_to_slice``), as on the recorded
+run, and +5.4 ps inside the slices.
 
-The session ended with the top ECO's repair stage, the top's scan shift and the top's sign-off still
-running, and stopped them. The next ``make signoff`` in the same folder starts them again and keeps the rest.
+The top's sign-off ran beside the top ECO's repair and the two base steps, so it took longer than the
+slices'. Still to run in the same folder: the top ECO, its sign-off and checks, flat timing of stepping B, the
+hand-off set and the figure sheet, about three and a half hours. The next ``make signoff`` in this folder
+starts them and keeps everything above while its inputs are unchanged.

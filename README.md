@@ -16,14 +16,15 @@ merges their output onto egress with a sequence number for each channel.
 the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
 their spans in microns.*
 
-**Status at this landing, whose landing checks last ran in full on commit `5366744`
+**Status at this landing, whose landing checks last ran in full on commit `044038f`
 (this commit adds only records and documents to it): release 1.0 is under way and not yet made.** Each of
 the four sign-off configurations gives SIGNOFF PASS on the builds listed below. The release run, one
-`make signoff` from an empty build folder, began on commit `a5b9efc` and continues on `5366744`. By the
-end of this session it had rebuilt the slice, the slice ECO and the top to GDS and timing views, each
-byte for byte as the builds below, and `signoff run --release` gave SIGNOFF PASS on the slice and on the slice ECO. The
-top ECO, the two top-level sign-off runs, flat timing, the hand-off set and the figure sheet follow when
-make resumes in the same folder (`runs/release_1_0.rst`). Until then the design is not released.
+`make signoff` from an empty build folder, lost its first folder with the machine and began again on
+commit `044038f`. It has rebuilt the slice, the slice ECO and the top to GDS and timing views with the
+same figures as the builds below, and `signoff run --release` gave SIGNOFF PASS on `cde_slice`,
+`cde_slice_eco` and `cde_top`. Every project check of the base passed in that run, flat timing too. The
+top ECO, its sign-off and checks, flat timing of stepping B, the hand-off set and the figure sheet follow
+when make resumes in the same folder (`runs/release_1_0.rst`). Until then the design is not released.
 `signoff/pending` is empty.
 
 ## Targets and results
@@ -57,9 +58,10 @@ Figures name the run that made them. These runs stand behind this table:
   `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF PASS), `make checks-top-eco` and
   `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The `eco/eco.tcl` of `ccab126`, run on the
   slice in a folder of its own, gives the slice ECO's DEF and netlists byte for byte.
-- **Release run (under way):** `make signoff` from an empty build folder, begun on `a5b9efc` and continued
-  on `5366744` (`runs/release_1_0.rst`). Its slice, slice ECO and top stages so far equal the builds above
-  byte for byte, and `signoff run --release` gave SIGNOFF PASS on `cde_slice` and `cde_slice_eco`.
+- **Release run (under way):** `make signoff` from an empty build folder on `044038f`, after a first start
+  on `a5b9efc` whose folder was lost (`runs/release_1_0.rst`). Its slice, slice ECO and top repeat the
+  builds above to the last digit of every figure, and `signoff run --release` gave SIGNOFF PASS on
+  `cde_slice`, `cde_slice_eco` and `cde_top`.
 - **Hand-off:** `make handoff` wrote both levels of both steppings from the builds above to
   `build/handoff/`.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
@@ -189,13 +191,13 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 - A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
   3,241 changed nets: 185,000 violations at 20% of the first pass; the slice ECO with every clock net kept:
   58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides.
-- Release 1.0 is not made. The release run has rebuilt the slice, the slice ECO and the top, passed its
-  slice-level steps, and stopped with the session (`runs/release_1_0.rst`). The next session resumes it
-  with `make signoff` in the same build folder, where each finished stage and passed step is kept while
-  its inputs are unchanged. What remains takes about three and a half hours by this run's stage times and
-  the recorded runs: the top ECO (about two and a half hours, most of it in detailed routing with the
-  north nets' double spacing), the two top-level sign-off runs (about 45 minutes each, the base's beside
-  the ECO), flat timing, the hand-off set and the figure sheet.
+- Release 1.0 is not made. The release run has passed every step of the base and of the slice ECO and
+  stopped before the top ECO could finish (`runs/release_1_0.rst`). `make signoff` in the same build
+  folder resumes it, keeping each finished stage and passed step while its inputs are unchanged. What
+  remains takes about three and a half hours: the top ECO (about two and a half, most of it in detailed
+  routing with the north nets' double spacing), its sign-off and checks, flat timing of stepping B, the
+  hand-off set and the figure sheet. From an empty folder the whole run takes about seven and a half
+  hours on this machine, so a run that loses its folder starts over.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
