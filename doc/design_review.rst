@@ -14,8 +14,8 @@ run record. The last column says how far each covering run has got:
 
 - The testbench passed all twelve runs with ``N_SLICES`` at 6, the size that is built, and at 8.
 - The protocol models passed at their cut-down sizes.
-- Flow runs are given with the figure that they reported, and runs that need the top's placement,
-  a built clock tree or the ECO have not been made yet.
+- Flow runs are given with the figure that they reported. Rows that need the top's layout or the ECO
+  give the figure of the release run (*Release run of make signoff*).
 
 The workload, latency, drain and cases runs compare the whole egress stream with the reference
 model and are not tied to one fault.
@@ -137,7 +137,9 @@ Plan review
        120 ps, and each base run reports the nets between 90 and 120 ps.
      - slew report at every base placement, clock tree and routing stage, and the changed-instance
        count per level at the ECO stage
-     - slice placement reports 8 nets (run *cde_slice first placement*), ECO not yet run
+     - slice placement reports 8 nets (run *cde_slice first placement*); in the release run the slice
+       ECO changed 446 instances by sign-off's count and the top ECO 591 (2.10% of the top's cells by
+       the ECO's own count), each within its 3% allowance, with no data net over 90 ps
    * - R11
      - Zig-zag, stop-bit lengths, six field offsets and byte placement in one stage add up to
        about 1,220 ps with derate and uncertainty, against 943 ps.
@@ -153,7 +155,8 @@ Plan review
      - Slice budgets of 80% of the period outside for inputs and 40% for outputs, a merge
        register beside each column, and the crossover on M4 and M6 with large repeaters.
      - top placement timing and the flat timing script
-     - not yet run
+     - release run, six slices: flat timing passes at every corner and mode, at SS setup +20.9 ps from
+       the top into the slices and +49.1 ps from the slices to the top (stepping B: +16.1 and +72.1)
    * - R13
      - With eight slices and pins spread evenly, ``eg_ready`` lands near x = 379 um and the
        byte-31 head flop near x = 10 um. The path needs about 916 ps on M6 and 993 ps on M4 against 943 ps.
@@ -161,7 +164,10 @@ Plan review
      - The egress pins are packed at about 0.5 um pitch from the west end, with the head
        registers right under them.
      - top placement timing of the ``eg_ready`` paths
-     - not yet run
+     - six slices, pin at x = 153.7 um: on the routed top of ``d6796e5`` the ``eg_ready`` paths meet setup
+       at SS by +22.9 ps at worst, to the FIFO entries' clock gates 106 um from the pin (run *First
+       sign-off of both levels*); in stepping B the worst setup path of the whole top at SS is from
+       ``eg_ready`` to ``egress.entry[3]``'s clock gate, +21.8 ps (run *cde_top stepping B ECO*)
 
 Changed plan
 ============
@@ -222,7 +228,9 @@ faults were found and are fixed in the specification.
        for the 10 ps guard.
      - hold report at every base placement, clock tree and routing stage, and the
        changed-instance count per level at the ECO stage
-     - slice placement reports 343 endpoints with ideal clocks (run *cde_slice first placement*), clock tree and ECO not yet run
+     - slice placement reports 343 endpoints with ideal clocks (run *cde_slice first placement*); in the
+       release run the slice ECO meets hold with 10 ps of uncertainty at every corner (+3.8 ps at FF),
+       with hold buffers at 3.99% of cell area
 
 Review of the six-slice build and the compare stage
 ===================================================
@@ -274,7 +282,8 @@ in the slice's publish path. The cases below were shown with numbers from the sp
        current slice outline), which keeps the channels at 11.66 um.
      - top floorplan stage, ``channels`` check
      - origins on the grid in the routed top of commit ``d6796e5``, whose channels came to 12.10
-       um with every column rounded up; rounding the later columns down is not yet built
+       um with every column rounded up; with the later columns rounded down, the release run's top
+       has channels of 11.66 um between every pair of columns (``channels``)
    * - A4
      - The slice pin pitch and some pin positions in the specification were derived from an older
        slice outline.

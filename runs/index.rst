@@ -378,9 +378,9 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      -
-   * - ``release_1_0.rst``, ``make signoff`` from an empty folder (first start on a5b9efc and 5366744, folder lost; second start on 044038f), under way
-     - slice
-     - second start: sign-off of the slice, the slice ECO and the top (SIGNOFF PASS, release bars), every base check and flat timing; top ECO stopped in detailed routing
+   * - ``release_1_0.rst``, ``make signoff`` from an empty folder (first start on a5b9efc and 5366744, folder lost; second start on 044038f, resumed on e7c029e: release 1.0; steps again on 36e7f52, folder lost; third start on 36e7f52)
+     - slice and top
+     - second start: SIGNOFF PASS with the release bars on the slice, the top, the slice ECO and the top ECO, 16 of 16 steps passed; figures of the slice here, of the top +20.1 setup and +2.0 hold
      - +15.6
      - 0
      - +5.4

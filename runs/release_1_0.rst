@@ -3,7 +3,15 @@ Release run of make signoff
 
 Release 1.0 is one ``make signoff`` from an empty build folder: both levels of both steppings to GDS, the
 hand-off set, ``signoff run --release`` on the four configurations, the project's checks and flat timing,
-then the figure sheet. This record follows that run. It has not finished.
+then the figure sheet. This record follows that run from its first start to its end.
+
+It ended with SIGNOFF PASS under the release bars on all four configurations and every step passed, in the
+folder begun on ``044038f`` and resumed on ``e7c029e``: that run is release 1.0. Its figure sheet then
+showed that ``make figures`` read the top ECO's change counts before the register swap, so make was run
+once more in the same folder on ``36e7f52``, which mends that; every layout stage was kept, and every step
+ran again. The machine was shut down before the last three steps ended, and the folder was lost with it
+(section *Steps again on 36e7f52*). A third start from an empty folder followed on ``36e7f52`` (section
+*Third start*).
 
 First start
 -----------
@@ -89,6 +97,43 @@ router's first pass, and gave its memory to the two base steps that wait for it 
 checks and flat timing of the base). These were run by hand with make's own arguments, so that their
 keys are the ones that make computes, and make keeps their verdicts.
 
+Resumed on e7c029e
+------------------
+
+Make was started again in the same folder at 14:27 on a clean clone of ``e7c029e``, which changes only
+documents and records against ``044038f``. Every finished stage and passed step was kept by its stamp or
+key, and make ran only what remained.
+
+- The top ECO's stage began at 14:27 from the kept ``base.odb``. Its repair made the changes of the recorded
+  run, and its detailed route took 1 h 36 min with 0 violations at the end, with nothing else running
+  beside it; the first start's estimate of about two and a half hours was made with other runs beside the
+  router. The routed database was written at 16:08, the register swap at 16:10, and GDS, SPEF and views by
+  16:12.
+- The stage reports repeat the recorded run: 489 cells added and 72 resized, 561 cells or 2.10% of the
+  26,743 base cells after the register swap (``time_of_day_sync.snapshot[13]`` to SLVT); in the stage's
+  own timing setup +12.6 ps at SS and hold +11.8, +6.2 and +0.9 ps at SS, TT and FF.
+- The SHA-256 prefix of the top ECO's ``final.def`` is ``c3331cfa667f0dfd``. No hash of the recorded
+  build was kept, so the comparison is by figures, below.
+
+=================  ==============================================================  =========
+Step               Result, on ``e7c029e``                                          Wall time
+=================  ==============================================================  =========
+checks-top-eco     passed                                                          249 s
+handoff            passed; ``build/handoff/SHA256SUMS`` written                    0 s
+flat-timing-eco    passed at every corner and mode; hold at FF +3.8 ps inside the  957 s
+                   slices, +6.9 into them, +11.9 out of them, +0.9 inside the top
+signoff-top-eco    SIGNOFF PASS with the release bars, 31 checks: setup +21.8 ps,  4,733 s
+                   hold +0.856 ps, 591 cells changed, as ``runs/signoff.csv``
+figures            passed                                                          1 s
+=================  ==============================================================  =========
+
+The summary at 17:32 read 16 passed, 0 failed.
+
+The figure sheet that this run wrote gave the top ECO 71 cells resized and 560 changed (2.09%): ``make
+figures`` had read the report of the ECO's repair stage, written before the register swap resized one
+more cell. Commit ``36e7f52`` points it at the report of the last stage (``reports/swap``). The Makefile
+is among the inputs of every step's key, so make ran every step again.
+
 Stage times
 -----------
 
@@ -100,19 +145,20 @@ slice, synthesis to GDS and views    2 h 20 min         2 h 03 min         detai
 slice ECO                            1 h 27 min         1 h 13 min         beside the top's layout
 top, synthesis to GDS and views      2 h 37 min         2 h 02 min         detailed route 51 min, repair
                                                                            stage 49 (second)
-top ECO                              not finished       not finished       the recorded run took about
-                                                                           2 h 30 min
+top ECO                              not finished       1 h 43 min         resumed on ``e7c029e``;
+                                                                           detailed route 1 h 36 min,
+                                                                           with nothing beside it
 ===================================  =================  =================  ==============================
 
-From an empty folder the whole run takes about seven and a half hours on this machine: the slice, then the
-top, then the top ECO, each about two hours or more, then the top ECO's sign-off. It has to be resumed in
-the same folder at least once.
+From an empty folder the whole run takes about seven hours on this machine, one part after another: the
+slice, then the top, then the top ECO, each about two hours, then the top ECO's sign-off (1 h 19 min). It
+outlasts a working window, so it has to be resumed in the same folder at least once.
 
 Steps
 -----
 
 ==================  ============================================================  =========
-Step                Result, second start                                          Wall time
+Step                Result, second start (``044038f``)                            Wall time
 ==================  ============================================================  =========
 four-state          passed                                                        4 s
 scan-shift-slice    passed, the four chains of the final netlist                  160 s
@@ -125,13 +171,53 @@ scan-shift-top      passed                                                      
 check-faults        passed, each check caught on its bad input                    117 s
 flat-timing         passed at every corner and mode                               980 s
 signoff-top         SIGNOFF PASS with the release bars, 30 checks                 4,898 s
-top ECO             stopped in detailed routing, as above
+top ECO             stopped in detailed routing, as above; its steps passed on
+                    ``e7c029e`` (section *Resumed on e7c029e*)
 ==================  ============================================================  =========
 
 Flat timing of the base reads hold +0.6 ps into the slices at FF (``top_to_slice``), as on the recorded
 run, and +5.4 ps inside the slices.
 
 The top's sign-off ran beside the top ECO's repair and the two base steps, so it took longer than the
-slices'. Still to run in the same folder: the top ECO, its sign-off and checks, flat timing of stepping B, the
-hand-off set and the figure sheet, about three and a half hours. The next ``make signoff`` in this folder
-starts them and keeps everything above while its inputs are unchanged.
+slices'.
+
+Steps again on 36e7f52
+----------------------
+
+Make was started again in the same folder at 17:34 on a clean clone of ``36e7f52``. Every layout stage was
+kept by its stamp, and every step ran again, since its key includes the Makefile:
+
+==================  ============================================================  =========
+Step                Result, on ``36e7f52``                                        Wall time
+==================  ============================================================  =========
+four-state          passed                                                        3 s
+checks-slice        passed                                                        240 s
+checks-top          passed                                                        246 s
+check-faults        passed, each check caught on its bad input                    106 s
+scan-shift-slice    passed                                                        126 s
+signoff-slice       SIGNOFF PASS with the release bars                            1,116 s
+flat-timing         passed at every corner and mode                               1,020 s
+scan-shift-top      passed                                                        707 s
+checks-slice-eco    passed                                                        241 s
+checks-top-eco      passed                                                        258 s
+signoff-slice-eco   SIGNOFF PASS with the release bars                            1,244 s
+handoff             passed                                                        0 s
+flat-timing-eco     passed at every corner and mode                               1,095 s
+signoff-top         begun at 18:09; not ended
+signoff-top-eco     begun at about 18:19; not ended
+figures             not begun, since it waits for the four sign-off runs
+==================  ============================================================  =========
+
+The machine was shut down shortly after 19:25, with the top's two sign-off runs still under way, and the build
+folder was lost with it. So the figure sheet of the mended ``make figures`` has not been written by a
+release run yet. The sheet in ``doc/figures.rst`` comes from the sign-off runs of the recorded builds,
+whose figures the release run repeated to the last digit, and it reads 561 cells changed and 72 resized.
+
+Third start
+-----------
+
+The run began again on a clean clone of ``36e7f52`` with an empty build folder, at 19:36 on a new machine
+of the same kind. Its first attempt stopped at the end of the slice's synthesis, after Yosys had written
+its netlist and before the synthesis database was written, with no message in its log; the same command,
+run by hand in a copy of that folder, wrote the database, and make started again at 19:43 went on from
+there. It had not ended when these records were written.

@@ -12,25 +12,40 @@ merges their output onto egress with a sequence number for each channel.
 
 ![cde_top after routing](doc/images/cde_top_final.png)
 
-*cde_top after routing, from the top build of flow commit `f0be2bd`. Six slices stand in two rows facing
-the routed spine, and the rulers on the north edge mark the egress, ingress and time-of-day pins, with
-their spans in microns.*
+*cde_top after routing, from the release run's top build (`make images`'s layout picture of its
+`final.odb`). Six slices stand in two rows facing the routed spine, and the rulers on the north edge mark
+the egress, ingress and time-of-day pins, with their spans in microns.*
 
-**Status at this landing, whose landing checks last ran in full on commit `044038f`
-(this commit adds only records and documents to it): release 1.0 is under way and not yet made.** Each of
-the four sign-off configurations gives SIGNOFF PASS on the builds listed below. The release run, one
-`make signoff` from an empty build folder, lost its first folder with the machine and began again on
-commit `044038f`. It has rebuilt the slice, the slice ECO and the top to GDS and timing views with the
-same figures as the builds below, and `signoff run --release` gave SIGNOFF PASS on `cde_slice`,
-`cde_slice_eco` and `cde_top`. Every project check of the base passed in that run, flat timing too. The
-top ECO, its sign-off and checks, flat timing of stepping B, the hand-off set and the figure sheet follow
-when make resumes in the same folder (`runs/release_1_0.rst`). Until then the design is not released.
-`signoff/pending` is empty.
+**Status at this landing: release 1.0 is made, at commit `e7c029e`.** One `make signoff` in an empty
+build folder, begun on `044038f` and resumed in the same folder on `e7c029e` (a commit of records and
+documents alone, so make built no stage twice), built both levels of both steppings to GDS and timing
+views, wrote the hand-off set, and `signoff run --release` gave SIGNOFF PASS on `cde_slice`, `cde_top`,
+`cde_slice_eco` and `cde_top_eco`. The project's checks, the scan shift simulations, flat timing of both
+steppings and the figure sheet passed too: 16 of 16 steps. `signoff/pending` is empty. The open items
+below are margins and listed weaknesses, none of them a failed check.
+
+One fault of that run's own output is known: the figure sheet that it wrote gave the top ECO 560 changed
+cells and 71 resized, one short of its final layout, because `make figures` read the ECO's repair stage
+before the register swap. Commit `36e7f52` mends `make figures`. The sheet in `doc/figures.rst`, generated
+from the sign-off runs of the builds below, whose figures the release repeated to the last digit, reads
+561 and 72. On `36e7f52` the release steps ran again in the same folder, and 13 of 16 had passed, with
+SIGNOFF PASS again on `cde_slice` and `cde_slice_eco`, when the machine was shut down with the top's two
+sign-offs and the figure sheet still running; the folder was lost with it. A third start of the run, from an empty folder on `36e7f52`,
+began at 19:36 on a new machine; it had not ended when this landing was made (`runs/release_1_0.rst`).
+The landing checks ran in full on `36e7f52` on the new machine: 9 passed, 0 failed.
 
 ## Targets and results
 
-Figures name the run that made them. These runs stand behind this table:
+Figures name the run that made them. Rows that say *release* come from the release run; the runs
+listed after it made the same figures first and are kept as their records.
 
+- **Release run `e7c029e`:** `make signoff` in an empty build folder, begun on `044038f` and resumed on
+  `e7c029e` (`runs/release_1_0.rst`): the slice, the top, the slice ECO and the top ECO to GDS and views
+  with the flow and ECO scripts of the builds below, the hand-off set, `signoff run --release` on the four
+  configurations (SIGNOFF PASS each), the project's checks on the four layouts and on their bad inputs,
+  the scan shift simulations, flat timing of both steppings, and the figure sheet. Its sign-off figures
+  are those of the builds below to the last digit. The run's first start, on `a5b9efc`, whose folder was
+  lost, had found its slice, slice ECO and top DEFs byte for byte those of the builds below.
 - **Slice build `e89dbb4`:** the slice built from synthesis with the RTL of the A1 change, through the
   repair stage and the slew stage after detailed routing (`runs/post_route_repair.rst`), then
   `signoff run signoff/cde_slice.toml --record` (SIGNOFF PASS), `make checks-slice` and the scan shift
@@ -58,18 +73,15 @@ Figures name the run that made them. These runs stand behind this table:
   `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF PASS), `make checks-top-eco` and
   `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The `eco/eco.tcl` of `ccab126`, run on the
   slice in a folder of its own, gives the slice ECO's DEF and netlists byte for byte.
-- **Release run (under way):** `make signoff` from an empty build folder on `044038f`, after a first start
-  on `a5b9efc` whose folder was lost (`runs/release_1_0.rst`). Its slice, slice ECO and top repeat the
-  builds above to the last digit of every figure, and `signoff run --release` gave SIGNOFF PASS on
-  `cde_slice`, `cde_slice_eco` and `cde_top`.
-- **Hand-off:** `make handoff` wrote both levels of both steppings from the builds above to
-  `build/handoff/`.
+- **Hand-off:** the release run's `make handoff` wrote both levels of both steppings to
+  `build/handoff/`, with `SHA256SUMS`.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
   (`runs/signoff_release.rst`). Rows that name it were not rerun since: the cell counts of the whole.
 
-The figure sheet `doc/figures.rst` was generated from the runs above by `scripts/figures.py`. The function
-rows come from `make function` at commit `e26c80f`, run again by the landing checks. The SRAM has a
-typical-only Liberty view with a 10% derate, so every figure that includes it is an estimate.
+The figure sheet `doc/figures.rst` was generated by `scripts/figures.py` from the sign-off runs and checks
+of the slice, top, slice ECO and top ECO builds above. The function rows come from `make function` at
+commit `e26c80f`, run again by the landing checks. The SRAM has a typical-only Liberty view with a 10%
+derate, so every figure that includes it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,46 +89,46 @@ typical-only Liberty view with a 10% derate, so every figure that includes it is
 | Egress drain with packets waiting | 100% of cycles | 100% | bench `+test=drain` (`bench_drain_beat_pct`) |
 | Ingress to egress latency | 16 cycles, counting one cycle for each register stage | 16, with or without a channel move, every slice and channel | bench `+test=latency` (`bench_latency_cycles`) |
 | Bench runs | all pass | 16 of 16 | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 95%; slice 100% and 95% | `make function`; the slice's own draw in the release run's slice sign-off (`5366744`) |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 95%; slice 100% and 95% | `make function`; the slice's own draw in the release run's slice sign-off |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `make function` |
 | No control output unknown after reset | none | none, each reset alone and both | `tests/four_state/run.sh` |
-| Slice setup at SS, routed | WNS at least 0 | +15.6 ps | slice build `e89dbb4`, sign-off run (SIGNOFF PASS) |
-| Slice hold at SS / TT / FF, routed | WNS at least 0 | +15.2 / +10.9 / +5.4 ps | slice build `e89dbb4`, sign-off run |
-| Slice routing, DRC, LVS | 0, clean | no open net and no routing marker; no DRC marker judged in 36 of 153 windows (11,850 in the 14 rules that stock blocks break too, which sign-off does not judge); LVS clean (metal and vias traced to the cells' pins) | slice build `e89dbb4`, sign-off run |
-| Slice IR drop, power | 1% of the 3% per rail | 0.69% (4.86 mV) VDD, 0.91% (6.36 mV) VSS; 60.1 mW at TT | slice build `e89dbb4`, sign-off run |
-| Slice data slew | 120 ps | 0 pins over at every corner; 187 pins on 45 nets over 90 ps at SS | slice build `e89dbb4`, sign-off run and `data_slew` |
-| Slice clock slew at every tree pin | 90 ps at every corner and mode | 66.7 ps worst | slice build `e89dbb4`, `clock_slew` |
-| SRAM clock lead at SS | about 40 to 60 ps (checked at 35 to 65) | 41.8 to 56.1 ps | slice build `e89dbb4`, `sram_lead` |
-| Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.0%, 8.6% | slice build `e89dbb4`, `hold_buffers`, `slvt_share` |
-| Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 166.32 x 83.16 um, 13,831 um2 | slice build `e89dbb4`, `outline`, sign-off goals |
-| Slice cells (synthesis) | planned 26,000 | 32,697 | slice build `e89dbb4`, sign-off `synth_cells` |
-| Slice ECO setup at SS | WNS at least 0 | +2.0 ps | slice ECO `566670c`, sign-off run (SIGNOFF PASS); `runs/cde_slice_eco.rst` |
-| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +10.2 / +7.8 / +3.8 ps at SS / TT / FF | slice ECO `566670c`, sign-off run |
-| Slice ECO data slew | 90 ps | 0 pins over at every corner | slice ECO `566670c`, sign-off run and `data_slew` |
-| Slice ECO clock-pin slew at TT | 60 ps | 57.66 ps (`update.merged_record[149]`), with the six spaced clock nets | slice ECO `566670c`, sign-off run and `clock_slew` |
-| Slice ECO changes | at most 3% of instances, no new flops | 446 by sign-off's count (372 added, 56 resized, 18 moved), 428 and 1.05% by the ECO's; frozen and equivalence pass | slice ECO `566670c`, sign-off run |
-| Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | 0.69% worst rail; routing, parasitics and LVS pass; no DRC marker judged in 36 of 153 windows; hold buffers 3.99% | slice ECO `566670c`, sign-off run and `hold_buffers` |
-| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift in `e89dbb4`; top 2,130, 2,129, 133, all 27 chains shift in `c2a2523` | `scripts/scan_shift/run.sh` on the final netlists |
-| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +223.8 at FF in functional mode | top build `c2a2523`, sign-off run (SIGNOFF PASS) |
-| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | top build `c2a2523`, sign-off run |
-| Top data slew | 120 ps | 0 pins over at every corner, worst 118.1 ps at SS (`place17585/A`); 305 pins on 166 nets over 90 ps at SS | top build `c2a2523`, sign-off run and `data_slew` |
-| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | top build `c2a2523`, sign-off run and `clock_slew` |
-| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | top build `c2a2523`, sign-off run |
-| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | slice build `e89dbb4`, top build `c2a2523`, sign-off runs |
-| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | top build `c2a2523`, sign-off `synth_cells` and `placed_cells` |
+| Slice setup at SS, routed | WNS at least 0 | +15.6 ps | release, slice sign-off (SIGNOFF PASS) |
+| Slice hold at SS / TT / FF, routed | WNS at least 0 | +15.2 / +10.9 / +5.4 ps | release, slice sign-off |
+| Slice routing, DRC, LVS | 0, clean | no open net and no routing marker; no DRC marker judged in 36 of 153 windows (11,850 in the 14 rules that stock blocks break too, which sign-off does not judge); LVS clean (metal and vias traced to the cells' pins) | release, slice sign-off |
+| Slice IR drop, power | 1% of the 3% per rail | 0.69% (4.86 mV) VDD, 0.91% (6.36 mV) VSS; 60.1 mW at TT | release, slice sign-off |
+| Slice data slew | 120 ps | 0 pins over at every corner; 187 pins on 45 nets over 90 ps at SS | release, slice sign-off and `data_slew` |
+| Slice clock slew at every tree pin | 90 ps at every corner and mode | 66.7 ps worst | release, slice, `clock_slew` |
+| SRAM clock lead at SS | about 40 to 60 ps (checked at 35 to 65) | 41.8 to 56.1 ps | release, slice, `sram_lead` |
+| Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.0%, 8.5% (3,450 of 40,726 cells) | release, slice, `hold_buffers`, `slvt_share` |
+| Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 166.32 x 83.16 um, 13,831 um2 | release, slice, `outline`, sign-off goals |
+| Slice cells (synthesis) | planned 26,000 | 32,697 | release, slice, sign-off `synth_cells` |
+| Slice ECO setup at SS | WNS at least 0 | +2.0 ps | release, slice ECO sign-off (SIGNOFF PASS); `runs/cde_slice_eco.rst` |
+| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +10.2 / +7.8 / +3.8 ps at SS / TT / FF | release, slice ECO sign-off |
+| Slice ECO data slew | 90 ps | 0 pins over at every corner | release, slice ECO sign-off and `data_slew` |
+| Slice ECO clock-pin slew at TT | 60 ps | 57.66 ps (`update.merged_record[149]`), with the six spaced clock nets | release, slice ECO sign-off and `clock_slew` |
+| Slice ECO changes | at most 3% of instances, no new flops | 446 by sign-off's count (372 added, 56 resized, 18 moved), 428 and 1.05% by the ECO's; frozen and equivalence pass | release, slice ECO sign-off |
+| Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | 0.69% worst rail; routing, parasitics and LVS pass; no DRC marker judged in 36 of 153 windows; hold buffers 3.99% | release, slice ECO sign-off and `hold_buffers` |
+| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift; top 2,130, 2,129, 133, all 27 chains (the six slices' and the top's three) shift | release, `scripts/scan_shift/run.sh` on the final netlists |
+| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +223.8 at FF in functional mode | release, top sign-off (SIGNOFF PASS) |
+| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | release, top sign-off |
+| Top data slew | 120 ps | 0 pins over at every corner, worst 118.1 ps at SS (`place17585/A`); 305 pins on 166 nets over 90 ps at SS | release, top sign-off and `data_slew` |
+| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | release, top sign-off and `clock_slew` |
+| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | release, top sign-off |
+| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | release, slice and top sign-off |
+| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | release, top, sign-off `synth_cells` and `placed_cells` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
-| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | top build `c2a2523`, sign-off run |
-| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | top build `c2a2523` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
-| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | top build `c2a2523` with the slice of `e89dbb4`, `scripts/flat_timing/run.sh base` |
-| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top build `c2a2523`, `channels` |
-| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | top build `c2a2523`, `hold_buffers`, `slvt_share` |
-| Top ECO setup at SS | WNS at least 0 | +21.8 ps at SS, +159.4 at TT, +230.2 at FF in functional mode | top ECO `ccab126`, sign-off run (SIGNOFF PASS); `runs/cde_top_eco.rst` |
-| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | top ECO `ccab126`, sign-off run |
-| Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | top ECO `ccab126`, sign-off run and `data_slew` |
-| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.3 ps at clock pins at TT; port registers at most 31.7 ps from the mean at SS | top ECO `ccab126`, sign-off run and `clock_slew` |
-| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved, the 30 among the resized ones), 561 distinct cells and 2.10% of 26,743; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | top ECO `ccab126`, sign-off run, `hold_buffers` and `slvt_share` |
-| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); macros pass; 1.16% VDD, 0.90% VSS | top ECO `ccab126`, sign-off run |
-| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +16.1 into them, +72.1 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +6.9 into them, +11.9 out of them, +0.9 inside the top; ports -52.0 ps at SS, reported and not judged | top ECO `ccab126` with the slice ECO `c928261`, `scripts/flat_timing/run.sh eco` |
+| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | release, top sign-off |
+| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | release, `scripts/flat_timing/run.sh base` |
+| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | release, `scripts/flat_timing/run.sh base` |
+| Channels between slices | at most 12 um | 11.66 um between every pair of columns | release, top, `channels` |
+| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | release, top, `hold_buffers`, `slvt_share` |
+| Top ECO setup at SS | WNS at least 0 | +21.8 ps at SS, +159.4 at TT, +230.2 at FF in functional mode | release, top ECO sign-off (SIGNOFF PASS); `runs/cde_top_eco.rst` |
+| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | release, top ECO sign-off |
+| Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | release, top ECO sign-off and `data_slew` |
+| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.3 ps at clock pins at TT; port registers at most 31.7 ps from the mean at SS | release, top ECO sign-off and `clock_slew` |
+| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved, the 30 among the resized ones), 561 distinct cells and 2.10% of 26,743; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | release, top ECO sign-off, `hold_buffers` and `slvt_share` |
+| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); macros pass; 1.16% VDD, 0.90% VSS | release, top ECO sign-off |
+| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +16.1 into them, +72.1 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +6.9 into them, +11.9 out of them, +0.9 inside the top; ports -52.0 ps at SS, reported and not judged | release, `scripts/flat_timing/run.sh eco` |
 
 ## Layout of the repository
 
@@ -164,9 +176,30 @@ The landing checks run the model self-test, the four-state reset simulation,
 constraint, macro and supply checks, the floorplan check and its fault case, `signoff run --early`
 on the placed slice and the synthesized top, and the scan shift simulation of the placed slice.
 
+## Closed
+
+Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/release_1_0.rst`):
+
+- the ingress-to-egress latency of 16 cycles by the usual count, with or without a channel move (review
+  item A1, fixed in the RTL), and review items A4, A5 and A7 in the documents;
+- a repair stage on the routed database at both levels, ending with 0 router violations; the top's
+  timing-driven repair on parasitics that match its routes, with the north nets' drivers sized for M7;
+- the top's power grid over the slices (IR drop within 2% per rail at the top and 1% in the slice), the
+  clock trees at both levels, the hold margin for stepping B, channels of 11.66 um;
+- the slices' timing views, one corner a session, and flat timing of both steppings at every corner and
+  mode;
+- the stepping-B ECO at both levels within its targets and its 3% allowance, proved equivalent and
+  checked against the frozen base by sign-off;
+- the hand-off set of both levels and steppings, the integration notes and the figure sheet.
+
 ## Open items
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
+
+- A release run from an empty folder takes about seven hours on this machine, one after another: the
+  slice about two hours, the top two, the top ECO one and three quarters with nothing beside its router,
+  the top ECO's sign-off one and a third. It outlasts a working window and has to be resumed in the same
+  folder; a run that loses its folder starts over.
 
 - The top ECO's data slew passes by 0.1 ps at SS (89.9 ps against 90), its hold at FF by 0.9 ps at
   sign-off, and flat timing of stepping B by 0.9 ps inside the top and 6.9 ps into the slices. A small
@@ -191,13 +224,6 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 - A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
   3,241 changed nets: 185,000 violations at 20% of the first pass; the slice ECO with every clock net kept:
   58,000 at 60%), so both repair stages and the ECO route every signal net again from their guides.
-- Release 1.0 is not made. The release run has passed every step of the base and of the slice ECO and
-  stopped before the top ECO could finish (`runs/release_1_0.rst`). `make signoff` in the same build
-  folder resumes it, keeping each finished stage and passed step while its inputs are unchanged. What
-  remains takes about three and a half hours: the top ECO (about two and a half, most of it in detailed
-  routing with the north nets' double spacing), its sign-off and checks, flat timing of stepping B, the
-  hand-off set and the figure sheet. From an empty folder the whole run takes about seven and a half
-  hours on this machine, so a run that loses its folder starts over.
 - One control mutant survives: `remaining[2]` of the top's arbiter stuck at 0. The slices close packets of
   one to four beats, so the count is loaded with 0 to 3 and bit 2 is never set in the full design; no
   bench case can reach it, and the RTL is left as it is.
