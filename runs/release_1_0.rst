@@ -137,18 +137,21 @@ is among the inputs of every step's key, so make ran every step again.
 Stage times
 -----------
 
-===================================  =================  =================  ==============================
-Part                                 first start        second start       Notes
-===================================  =================  =================  ==============================
-slice, synthesis to GDS and views    2 h 20 min         2 h 03 min         detailed route 28 min, repair
-                                                                           stage 31, slew 39 (second)
-slice ECO                            1 h 27 min         1 h 13 min         beside the top's layout
-top, synthesis to GDS and views      2 h 37 min         2 h 02 min         detailed route 51 min, repair
-                                                                           stage 49 (second)
-top ECO                              not finished       1 h 43 min         resumed on ``e7c029e``;
-                                                                           detailed route 1 h 36 min,
-                                                                           with nothing beside it
-===================================  =================  =================  ==============================
+===================================  ============  ============  ==============  ===============================
+Part                                 first start   second start  third start     Notes
+===================================  ============  ============  ==============  ===============================
+slice, synthesis to GDS and views    2 h 20 min    2 h 03 min    2 h 02 min      detailed route 28 min, repair
+                                                                                 stage 31, slew 39 (second)
+slice ECO                            1 h 27 min    1 h 13 min    1 h 14 min      beside the top's layout
+top, synthesis to GDS and views      2 h 37 min    2 h 02 min    2 h 15 min      detailed route 51 min, repair
+                                                                                 stage 49 (second); the third
+                                                                                 beside the slice ECO and the
+                                                                                 slices' sign-off
+top ECO                              not finished  1 h 43 min    begun at 00:00  the second resumed on
+                                                                                 ``e7c029e``; detailed route
+                                                                                 1 h 36 min, with nothing
+                                                                                 beside it
+===================================  ============  ============  ==============  ===============================
 
 From an empty folder the whole run takes about seven hours on this machine, one part after another: the
 slice, then the top, then the top ECO, each about two hours, then the top ECO's sign-off (1 h 19 min). It
@@ -217,7 +220,44 @@ Third start
 -----------
 
 The run began again on a clean clone of ``36e7f52`` with an empty build folder, at 19:36 on a new machine
-of the same kind. Its first attempt stopped at the end of the slice's synthesis, after Yosys had written
-its netlist and before the synthesis database was written, with no message in its log; the same command,
-run by hand in a copy of that folder, wrote the database, and make started again at 19:43 went on from
-there. It had not ended when these records were written.
+of the same kind. Its first attempt stopped at 19:37 at the end of the slice's synthesis, after Yosys had
+written its netlist and before the synthesis database was written, with no message in its log. The same
+command, run by hand in a copy of that folder, wrote the database, and make, started again at 19:39, went
+on from there. The cause of the first stop was not found.
+
+Every layout that this start has finished repeats the second start, by the SHA-256 prefixes above:
+
+=======================  ====================  =========================================
+File                     SHA-256 prefix        Written
+=======================  ====================  =========================================
+slice ``final.def``      ``047df83e87effa95``  21:39, the slice's views by 21:41
+slice ``final.v``        ``2f2c7e71bb34dfb5``  21:39
+slice ECO ``final.def``  ``f27d202d5e9f8371``  22:53, beside the top's layout
+top ``final.def``        ``998c0889f39512b3``  23:55, the top's views by about 00:00
+top ``final.v``          ``6e0c00da69418fa3``  23:55
+=======================  ====================  =========================================
+
+==================  ============================================================  =========
+Step                Result, third start (``36e7f52``)                             Wall time
+==================  ============================================================  =========
+four-state          passed                                                        3 s
+scan-shift-slice    passed                                                        120 s
+checks-slice        passed                                                        229 s
+signoff-slice       SIGNOFF PASS with the release bars, 29 checks: setup +15.607  1,433 s
+                    ps, hold +5.438 ps, 5,544.77 um2, 60.145 mW, as the second
+                    start
+signoff-slice-eco   SIGNOFF PASS with the release bars, 30 checks: setup +2.014   1,531 s
+                    ps, hold +3.773 ps, 446 cells changed, as the second start
+checks-slice-eco    passed                                                        341 s
+checks-top          passed                                                        253 s
+scan-shift-top      passed                                                        686 s
+==================  ============================================================  =========
+
+The top ECO's stage and the top's sign-off began at about 00:00, side by side. The fault run and flat
+timing of the base wait for the top ECO's routed database, and the top ECO's steps and the figure sheet
+for its layout, so none of them had begun when these records were written. At 01:15 the top's
+sign-off had no verdict yet: each check that had reported had passed, routing the last of them after
+3,324 s, and DRC was still running. The top ECO's detailed router had ended its first pass (7,528
+violations after 36 min, as the router works them down in its later passes) and begun the second. The
+run was stopped there; a later ``make signoff`` in the same folder keeps every finished stage and passed
+step, since their inputs' content is unchanged.

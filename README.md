@@ -30,9 +30,12 @@ before the register swap. Commit `36e7f52` mends `make figures`. The sheet in `d
 from the sign-off runs of the builds below, whose figures the release repeated to the last digit, reads
 561 and 72. On `36e7f52` the release steps ran again in the same folder, and 13 of 16 had passed, with
 SIGNOFF PASS again on `cde_slice` and `cde_slice_eco`, when the machine was shut down with the top's two
-sign-offs and the figure sheet still running; the folder was lost with it. A third start of the run, from an empty folder on `36e7f52`,
-began at 19:36 on a new machine; it had not ended when this landing was made (`runs/release_1_0.rst`).
-The landing checks ran in full on `36e7f52` on the new machine: 9 passed, 0 failed.
+sign-offs and the figure sheet still running; the folder was lost with it. A third start of the run, from an empty folder on `36e7f52` on a new
+machine, rebuilt the slice, the slice ECO and the top byte for byte as the second start, and gave SIGNOFF
+PASS with the release bars again on `cde_slice` and `cde_slice_eco`, with the slices' checks and both
+scan shift simulations passed; the top's sign-off and the top ECO were
+still running when this landing was made (`runs/release_1_0.rst`). The landing
+checks ran in full on `36e7f52` on the new machine: 9 passed, 0 failed.
 
 ## Targets and results
 
@@ -196,6 +199,9 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
+- The figure sheet of the mended `make figures` (`36e7f52`) has not yet been written by a release run:
+  the steps again on `36e7f52` lost their folder with the machine, and the third start was stopped before
+  the top ECO's layout and sign-off. `doc/figures.rst` comes from the sign-off runs of the recorded builds.
 - A release run from an empty folder takes about seven hours on this machine, one after another: the
   slice about two hours, the top two, the top ECO one and three quarters with nothing beside its router,
   the top ECO's sign-off one and a third. It outlasts a working window and has to be resumed in the same
