@@ -370,8 +370,11 @@ define handoff_level
 	done
 	for mode in func shift; do \
 	  $(6) CORNERS=slow SPEF=$(3)/final.spef MODE_SDC=$(5)/$(2)_$$mode.sdc SDC_OUT=$(1)/$(2)_$$mode.sdc \
-	    IN_DB=$(3)/final.odb SDC=$(5)/$(2).sdc $(OPENROAD) flow/scripts/write_sdc.tcl > $(3)/handoff_$$mode.log 2>&1 || \
+	    IN_DB=$(3)/final.odb SDC= $(OPENROAD) flow/scripts/write_sdc.tcl > $(3)/handoff_$$mode.log 2>&1 || \
 	    { tail -30 $(3)/handoff_$$mode.log; exit 1; }; \
+	  $(6) bash scripts/checks/handoff_sdc.sh $(1)/$(2)_$$mode.sdc $(5)/$(2)_$$mode.sdc $(3)/final.odb $(3)/final.spef \
+	    | tee $(3)/handoff_$$mode.check; \
+	  grep -q '^PASS' $(3)/handoff_$$mode.check || exit 1; \
 	done
 endef
 

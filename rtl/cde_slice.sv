@@ -38,6 +38,7 @@ module cde_slice (
 
   logic         port_free;
   logic [191:0] publish_record;
+  logic         update_accepted;
   logic         dirty_set;
   logic [6:0]   dirty_index;
 
@@ -92,26 +93,27 @@ module cde_slice (
   end
 
   slice_update update (
-    .core_clk       (core_clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .accepting      (st_ready),
-    .upd_valid      (upd_valid),
-    .upd_index      (upd_index),
-    .upd_side       (upd_side),
-    .upd_present    (upd_present),
-    .upd_price      (upd_price),
-    .upd_quantity   (upd_quantity),
-    .upd_count      (upd_count),
-    .upd_flags      (upd_flags),
-    .clear_active   (clear_active),
-    .clear_index    (clear_index),
-    .pick_read      (pick_read),
-    .pick_index     (pick_index),
-    .port_free      (port_free),
-    .publish_record (publish_record),
-    .dirty_set      (dirty_set),
-    .dirty_index    (dirty_index)
+    .core_clk        (core_clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .accepting       (st_ready),
+    .upd_valid       (upd_valid),
+    .upd_index       (upd_index),
+    .upd_side        (upd_side),
+    .upd_present     (upd_present),
+    .upd_price       (upd_price),
+    .upd_quantity    (upd_quantity),
+    .upd_count       (upd_count),
+    .upd_flags       (upd_flags),
+    .clear_active    (clear_active),
+    .clear_index     (clear_index),
+    .pick_read       (pick_read),
+    .pick_index      (pick_index),
+    .port_free       (port_free),
+    .publish_record  (publish_record),
+    .update_accepted (update_accepted),
+    .dirty_set       (dirty_set),
+    .dirty_index     (dirty_index)
   );
 
   slice_tracker tracker (
@@ -181,7 +183,7 @@ module cde_slice (
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
-    .update_accepted   (dirty_set),
+    .update_accepted   (update_accepted),
     .message_sent      (message_sent),
     .packet_closed     (packet_closed),
     .map_index         (map_index),

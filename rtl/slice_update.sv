@@ -29,6 +29,7 @@ module slice_update (
   output logic         port_free,
   output logic [191:0] publish_record,
 
+  output logic         update_accepted,
   output logic         dirty_set,
   output logic [6:0]   dirty_index
 );
@@ -233,6 +234,8 @@ module slice_update (
       publish_record = book_read_data;
   end
 
+  // Counted in the input register, so that a status read one beat behind the update sees it
+  assign update_accepted = update_valid;
   assign dirty_set = read_valid;
   assign dirty_index = read_index;
 

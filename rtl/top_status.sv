@@ -37,9 +37,11 @@ module top_status #(
   logic        first_valid;
   logic [1:0]  first_channel;
   logic [15:0] first_address;
+  logic [15:0] first_interval;
   logic        second_valid;
   logic [1:0]  second_channel;
   logic [15:0] second_address;
+  logic [15:0] second_interval;
   logic        third_valid;
   logic [1:0]  third_channel;
   logic [15:0] third_address;
@@ -96,11 +98,14 @@ module top_status #(
     end
   end
 
+  // The interval is taken with the read, because a write one beat behind it lands before the third stage.
   always_ff @(posedge core_clk) begin
     first_channel <= read_channel;
     first_address <= read_address;
+    first_interval <= interval[read_address[1:0]];
     second_channel <= first_channel;
     second_address <= first_address;
+    second_interval <= first_interval;
     third_channel <= second_channel;
     third_address <= second_address;
     third_data <= local_data;
@@ -110,7 +115,7 @@ module top_status #(
   always_comb begin
     local_data = '0;
     if (second_address[15:2] == 14'h0100)
-      local_data = {16'd0, interval[second_address[1:0]]};
+      local_data = {16'd0, second_interval};
     if (second_address == 16'h0410)
       local_data = drop_count;
     if (second_address == 16'h0411)

@@ -45,7 +45,11 @@ if {[info exists ::env(BLOCK_LIBS)]} {
 }
 
 read_db $::env(IN_DB)
-read_sdc $::env(SDC)
+
+# The hand-off step leaves SDC empty and reads its mode's file alone, after the parasitics.
+if {$::env(SDC) ne ""} {
+  read_sdc $::env(SDC)
+}
 source $platform_dir/setRC.tcl
 
 # Routing layers from the level's configuration
