@@ -40,6 +40,7 @@
       "+test=drain",
       "+test=config",
       "+test=status",
+      "+test=status_order",
       "+test=forward",
       "+test=packer",
       "+test=burst",

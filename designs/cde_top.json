@@ -45,6 +45,7 @@
       "+test=drain",
       "+test=config",
       "+test=status",
+      "+test=status_order",
       "+test=forward",
       "+test=packer",
       "+test=burst",

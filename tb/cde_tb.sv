@@ -36,7 +36,14 @@ module cde_tb;
   logic                   eg_ready = 1'b0;
   logic [63:0]            tod = TOD_BASE;
 
+  // The netlists have no parameter, so it is passed only for a bench built with another slice count
+`ifdef CDE_SLICES
+  cde_top #(
+    .N_SLICES (SLICES)
+  ) dut (
+`else
   cde_top dut (
+`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .ts_clk     (ts_clk),
@@ -143,6 +150,9 @@ module cde_tb;
   longint      core_release_edge = 0;
   longint      ready_edge = 0;
   longint      first_accept_edge = -1;
+  bit          log_accepts = 1'b0;
+  longint      accept_edges[$];
+  int          timed_beats = 0;
 
   bit          sampled_eg_valid = 1'b0;
   bit          sampled_in_ready = 1'b0;
@@ -219,6 +229,7 @@ module cde_tb;
     if (valid && in_ready) begin
       sb.ingress(data, cycle + 1);
       if (first_accept_edge < 0) first_accept_edge = cycle + 1;
+      if (log_accepts) accept_edges.push_back(cycle + 1);
     end
     if (from_queue && (!valid || in_ready)) void'(ingress.pop_front());
 
@@ -1283,6 +1294,127 @@ module cde_tb;
     check_state();
   endtask
 
+  // Beats at fixed offsets from the first, with idle cycles between them. Each beat must be accepted
+  // exactly at its offset, because an order test with its beats spread apart tests nothing.
+  task automatic send_timed(logic [127:0] beats[int]);
+    int first;
+    int last;
+    int offsets[$];
+
+    wait_ingress();
+    void'(beats.first(first));
+    void'(beats.last(last));
+    foreach (beats[k]) offsets.push_back(k);
+
+    accept_edges.delete();
+    log_accepts = 1'b1;
+    for (int k = first; k <= last; k++)
+      if (beats.exists(k)) send(beats[k]);
+      else idle(1);
+    wait_ingress();
+    log_accepts = 1'b0;
+
+    if (accept_edges.size() != offsets.size())
+      sb.fail($sformatf("%0d of %0d timed beats accepted", accept_edges.size(), offsets.size()));
+    else
+      foreach (offsets[k])
+        if (accept_edges[k] - accept_edges[0] != offsets[k] - first)
+          sb.fail($sformatf("timed beat at offset %0d accepted at edge %0d, %0d edges after the first",
+                            offsets[k] - first, accept_edges[k], accept_edges[k] - accept_edges[0]));
+        else
+          timed_beats++;
+  endtask
+
+  // Updates-accepted and dropped-update counters read one to three edges from the beats they count.
+  // The exact mode expects the count of every beat accepted before the read and of none after it.
+  task automatic counter_order();
+    logic [127:0] beats[int];
+    int instrument;
+
+    sb.exact_counters = 1'b1;
+
+    // Update, then a read of its slice
+    for (int distance = 1; distance <= 3; distance++)
+      for (int s = 0; s < SLICES; s++) begin
+        instrument = (8 + distance) * SLICES + s;
+        beats.delete();
+        beats[0] = update_beat(instrument, 1'b0, 4'h1, 32'(100 * distance + s + 1), 0, 0, 0);
+        beats[distance] = read_beat(ADDRESS_SLICE_COUNTERS + 16 * s, s % CHANNELS);
+        send_timed(beats);
+        cycles(20);
+      end
+
+    // Read, then an update of its slice
+    for (int s = 0; s < SLICES; s++) begin
+      instrument = 12 * SLICES + s;
+      beats.delete();
+      beats[0] = read_beat(ADDRESS_SLICE_COUNTERS + 16 * s, s % CHANNELS);
+      beats[1] = update_beat(instrument, 1'b1, 4'h1, 32'(500 + s), 0, 0, 0);
+      send_timed(beats);
+      cycles(20);
+    end
+
+    // Dropped update and read, both ways
+    for (int distance = 1; distance <= 2; distance++)
+      for (int read_first = 0; read_first < 2; read_first++) begin
+        beats.delete();
+        beats[read_first * distance] = update_beat(INSTRUMENTS + distance, 1'b0, 4'h1, 32'(distance), 0, 0, 0);
+        beats[(1 - read_first) * distance] = read_beat(ADDRESS_DROPPED_UPDATES, read_first + 2);
+        send_timed(beats);
+        cycles(20);
+      end
+
+    sb.exact_counters = 1'b0;
+  endtask
+
+  // Interval reads between two writes of the same register. The first write has long settled, and the
+  // second comes one to three edges after the read, so the read must return the first value.
+  task automatic interval_order();
+    logic [127:0] beats[int];
+    int address;
+    logic [31:0] value;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      address = ADDRESS_INTERVAL + c;
+      for (int distance = 1; distance <= 3; distance++) begin
+        value = 32'(60 + 16 * c + distance);
+        beats.delete();
+        beats[0] = write_beat(address, value);
+        beats[41] = read_beat(address, c);
+        beats[41 + distance] = write_beat(address, 0);
+        send_timed(beats);
+        cycles(20);
+      end
+
+      // Write, then a read on the next edge
+      beats.delete();
+      beats[0] = write_beat(address, 32'(200 + c));
+      beats[1] = read_beat(address, (c + 1) % CHANNELS);
+      beats[20] = write_beat(address, 0);
+      send_timed(beats);
+      cycles(20);
+    end
+  endtask
+
+  task automatic run_status_order();
+    int reads;
+    int replies;
+
+    reads = sb.reads_total;
+    replies = sb.replies;
+    counter_order();
+    interval_order();
+    quiesce();
+
+    reads = sb.reads_total - reads;
+    replies = sb.replies - replies;
+    $display("FIGURE status_order_replies %0d", replies);
+    $display("FIGURE status_order_timed_beats %0d", timed_beats);
+    if (replies != reads)
+      sb.fail($sformatf("%0d of %0d status reads answered", replies, reads));
+    check_state();
+  endtask
+
   task automatic run_forward();
     int slice;
     int x;
@@ -1843,19 +1975,20 @@ module cde_tb;
     wait_ready();
 
     case (test)
-      "workload":   run_workload();
-      "latency":    run_latency();
-      "drain":      run_drain();
-      "config":     run_config();
-      "status":     run_status();
-      "forward":    run_forward();
-      "packer":     run_packer();
-      "burst":      run_burst();
-      "reset_core": run_reset_core();
-      "reset_ts":   run_reset_ts();
-      "reset_both": run_reset_both();
-      "cases":      run_cases();
-      default:      sb.fail($sformatf("unknown test %s", test));
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "drain":        run_drain();
+      "config":       run_config();
+      "status":       run_status();
+      "status_order": run_status_order();
+      "forward":      run_forward();
+      "packer":       run_packer();
+      "burst":        run_burst();
+      "reset_core":   run_reset_core();
+      "reset_ts":     run_reset_ts();
+      "reset_both":   run_reset_both();
+      "cases":        run_cases();
+      default:        sb.fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end

@@ -2,7 +2,11 @@
 
 package cde_tb_pkg;
 
+`ifdef CDE_SLICES
+  localparam int SLICES = `CDE_SLICES;
+`else
   localparam int SLICES = 6;
+`endif
   localparam int INSTRUMENTS = 128 * SLICES;
   localparam int CHANNELS = 4;
 
