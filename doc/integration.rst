@@ -68,9 +68,11 @@ Steppings
 The block is delivered in two steppings, and the chip takes one of them. Stepping A (base) is closed
 on the base figures of *Annobon-CDE specification*, Timing budgets, with 5 ps of hold uncertainty and
 a data slew limit of 120 ps. Stepping B (ECO) is a hold and slew repair of the routed stepping A
-database against 10 ps of hold uncertainty and 90 ps of data slew. It keeps the clock trees, macros,
-ports, pin positions, outline and function of stepping A, adds no flop, and may change at most 3%
-of the instances of each level. Sign-off proves its final netlists equivalent to those of stepping A. The
+database against 10 ps of hold uncertainty and 90 ps of data slew. It keeps the clock trees' cells,
+places and connections, the macros, ports, pin positions, outline and function of stepping A, adds
+no flop, and may change at most 3% of the instances of each level. Its detailed route lays every
+signal net again, the clock nets included, and gives the clock nets that come nearest the clock-pin
+slew limit double spacing, so the clock wires and the clock latencies differ from stepping A's. Sign-off proves its final netlists equivalent to those of stepping A. The
 two steppings therefore have the same abstract outline, pins and supply straps, and either fits the
 same place in the chip floorplan.
 

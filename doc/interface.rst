@@ -164,7 +164,7 @@ Address             Access Content
 0x0000 + *i*        W/R    channel of instrument *i* in data[1:0], for *i* < 128\ *N*, held in
                            slice *i* mod *N*, read back zero-extended, reset 0
 0x0400 + *c*        W/R    conflation interval of channel *c* (0 to 3) in ``core_clk`` cycles,
-                           data[15:0], 0 scans continuously, reset 0
+                           data[15:0], read back zero-extended, 0 scans continuously, reset 0
 0x0410              R      dropped-update counter: out-of-range instruments and kind 3 beats,
                            32 bits, saturating
 0x0411              R      dropped status reads (reply queue full), 32 bits, saturating
@@ -179,15 +179,22 @@ Channel-map addresses at or above 128\ *N*, offsets 3 to 15 of a slice's counter
 numbers *s* of *N* or more are unmapped. Offsets 3 to 15 are passed to the slice as ``cfg_addr``
 0x83 to 0x8F, which read 0. Every counter is cleared by a core reset.
 
-A nonzero interval *n* makes the channel's scan tick every *n* cycles, and the first tick after
-a write comes *n* cycles after it. For an interval written by a beat accepted at edge *w*, the
-dirty bits of the channel's instruments are latched for picking at edges *w* + 3 + *kn* for
-*k* = 1, 2, and so on, and not on the write itself. An update merged on a latch edge joins that
-scan. An instrument on that channel is then published at most once per tick (see *Annobon-CDE
-specification*, Conflation tracker). An interval of 0 or 1 scans in every cycle.
+A channel-map write accepted at edge *w* reaches the slice at edge *w* + 1 and takes effect at
+edge *w* + 2.
 
-A read of a top register samples it two edges after the ingress register, so it sees the effect
-of every beat accepted before it. The updates-accepted counter and the two dropped counters are
+A nonzero interval *n* makes the channel's scan tick every *n* cycles, and the new interval's
+first tick comes *n* cycles after the write. For an interval written by a beat accepted at edge
+*w*, the dirty bits of the channel's instruments are latched for picking at edges
+*w* + 3 + *kn* for *k* = 1, 2, and so on. Latches up to and including edge *w* + 3 follow the old
+interval. An update merged on a latch edge joins that scan. An instrument on that channel is then
+published at most once per tick (see *Annobon-CDE specification*, Conflation tracker). An interval
+of 0 or 1 scans in every cycle.
+
+A read of an interval register takes its value in the cycle in which the read holds the ingress
+register, and a read of a dropped counter samples it two edges later, when the increments of
+earlier beats have landed and those of later beats have not. A read of a top register therefore
+returns the value left by every beat accepted before it and by none accepted after it. The
+updates-accepted counter and the two dropped counters are
 exact in ingress order: a read returns the count of the beats accepted before it. The
 messages-published and packets-closed counters are read when the read reaches the slice, two cycles after it is accepted, so they are
 exact only once the traffic that they count has settled.
@@ -227,7 +234,9 @@ Egress order
 The FIFO in front of the egress ports holds 8 beats, the ``eg_*`` head register and 7 behind it.
 Between packets a waiting status reply goes first, and otherwise the slices with a closed packet
 are served round robin, starting from slice 0 after a reset. A packet that closes while no other
-packet is waiting is granted at once, and when several slices close packets in such a cycle the
+packet is waiting is granted at once when the arbiter is between packets, no reply waits and the
+FIFO has room for another beat besides those on their way to it. Otherwise it is queued and served
+round robin. When several slices close packets in a cycle in which one can be granted at once, the
 lowest slice is granted first and the others follow round robin. ``eg_sop`` and ``eg_eop`` come
 from the top's own record of each packet, and ``eg_bytes`` from the slice.
 
@@ -301,9 +310,9 @@ A mask bit is set when the field differs from the base. The base is the instrume
 last-published record, or all zeros when the restart bit is set. A delta is the new value less
 the base, modulo 2\ :sup:`W` for a field of *W* bits, read as a signed *W*-bit number *d*. Its
 zig-zag form is *z* = (*d* << 1) XOR (*d* >>> (*W* - 1)) on *W* bits, where >>> shifts in the
-sign. Stop-bit form writes *z* seven bits a byte, least significant group first, and sets bit 7
-on the last byte only, so a zero is the single byte 0x80. The largest message is therefore
-2 + 4 x 5 + 2 x 3 + 2 = 30 bytes.
+sign. Stop-bit form writes *z* in the fewest seven-bit groups that hold it, least significant
+group first, and sets bit 7 on the last byte only, so a zero is the single byte 0x80. The largest
+message is therefore 2 + 4 x 5 + 2 x 3 + 2 = 30 bytes.
 
 A receiver finds the instrument as local index x *N* + slice number, adds each delta to its copy
 modulo 2\ :sup:`W`, and replaces the flags. When the restart bit is set, it first zeroes its copy
@@ -368,9 +377,10 @@ Bytes Content
 ===== ======================================================
 
 Replies leave in the order the reads were accepted, each one between two packets. Up to four
-reads can wait for their replies, counting reads still on their way to a slice. A read that finds
-four waiting before its acceptance edge is dropped, gets no reply, reads nothing in the slice and
-increments the counter at 0x0411. ``in_ready`` stays high.
+reads can wait for their replies, counting reads still on their way to a slice. A read waits until
+its reply leaves the reply queue, one edge before the reply enters the egress FIFO. A read that
+finds four waiting after its acceptance edge is dropped, gets no reply, reads nothing in the slice
+and increments the counter at 0x0411. ``in_ready`` stays high.
 
 
 Records
@@ -521,8 +531,10 @@ Slice timing
 
 An update or configuration access sampled at edge *t* is handled by the slice's pipeline from
 there on. A configuration write sampled at edge *t* takes effect at edge *t* + 1, so a read
-sampled at *t* + 1 or later sees it. A read sampled at edge *t* is answered with ``st_valid``
-high in the cycle after edge *t* + 2, for exactly one cycle.
+sampled at *t* + 1 or later sees it. An update sampled at edge *t* is counted at edge *t* + 1, so
+a read of the updates-accepted counter sampled at *t* + 1 or later counts it and one sampled at *t*
+does not. A read sampled at edge *t* is answered with ``st_valid`` high in the cycle after edge
+*t* + 2, for exactly one cycle.
 
 ``out_close`` is high for one cycle per closed packet and may be high in consecutive cycles. A
 message that does not fit its packet and also ends the channel's work closes two packets on one
@@ -607,14 +619,15 @@ Where requests meet
        accepted after it.
    * - A status read when four replies are waiting
      - The read is dropped and counted at 0x0411, and no reply is sent. A reply that leaves on
-       the read's acceptance edge does not make room for it.
+       the read's acceptance edge makes room for it, and one that leaves on the next edge does
+       not.
    * - Status replies and data packets
      - A reply goes out between two packets, never inside one. Its position among the packets is
        free.
    * - Packets of different slices on one channel
      - Order free. Packets of one slice keep the order in which they closed, and all messages of
        one instrument come from one slice.
-   * - Packets closing in several slices in a cycle in which no packet waits
+   * - Packets closing in several slices in a cycle in which one can be granted at once
      - The lowest slice goes first, and the others follow round robin.
    * - A core reset against traffic
      - See Resets below.
@@ -640,7 +653,9 @@ The minimum lengths of ``core_rst_n`` and ``ts_rst_n`` are given and derived in
   beat accepted then is handled normally against an all-zero book, with channel map 0 and
   interval 0 everywhere.
 - After a core reset every channel starts again at sequence number 0. A receiver that sees
-  sequence number 0 must zero its book of that channel.
+  sequence number 0 after any number other than 0xFFFFFFFF must zero its book of that channel. A
+  core reset right after packet 0xFFFFFFFF of a channel cannot be told from the wrap by the
+  sequence numbers alone.
 - A ``ts_rst_n`` alone leaves egress and ingress running. Headers keep the last transferred time
   of day until the first transfer after release, which happens within 20 ns of ``ts_rst_n``
   rising.

@@ -514,9 +514,9 @@ The top's interval counter for each channel pulses ``ctick[c]`` for one cycle ev
 where *N* is the channel's interval, and restarts when the interval is written. An interval of 0,
 the reset value, holds ``ctick[c]`` high, which makes the scan continuous. The slice registers
 ``ctick`` at its boundary, so an update joins a scan when the top's tick register is high in the
-cycle after edge *t* with *t* + 2 no earlier than the update's merge edge. For an interval of *n*
-written by a beat accepted at edge *w*, the scan bits latch at edges *w* + 3 + *kn* for
-*k* = 1, 2, and so on, and not on the write itself.
+cycle after edge *t* with *t* + 2 no earlier than the update's merge edge. For a nonzero interval
+*n* written by a beat accepted at edge *w*, the scan bits latch at edges *w* + 3 + *kn* for
+*k* = 1, 2, and so on. Latches up to and including edge *w* + 3 follow the old interval.
 
 For example, with an interval of 1,000 cycles on channel 1, an instrument on channel 1 that is
 updated every 10 cycles is published once per tick, and the receiver sees one message every
@@ -676,8 +676,11 @@ A status read is answered by a one-beat status packet on the channel that the re
 top answers reads of its own registers and sends the others to the owning slice over ``cfg_*``,
 which replies on ``st_*`` two cycles later. Every read, wherever it is answered, passes through a
 pipeline of the slices' reply delay, so replies reach the reply queue in request order. A read of
-a top register samples it two edges after the ingress register, so it sees the effect of every
-earlier beat.
+an interval register takes its value in the cycle in which the read holds the ingress register,
+and carries it down the pipeline, because a write accepted one cycle after the read lands before
+the third stage. A read of a dropped counter samples it two edges after the ingress register,
+whose increments lag acceptance by two edges. Either way the read sees every earlier beat and no
+later one.
 
 The reply queue has four entries, and a read takes its entry when it is accepted, so reads still
 in flight count. Whether the queue is full is judged on the count before the edge. ``in_ready``

@@ -242,5 +242,8 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
   and the books after close tokens (`close_token`).
 - The steady-stream bench case bounds another channel's wait only while the streaming channel sometimes
   has nothing to pick. If credit runs short while a streaming instrument stays pickable, the tracker
-  stays, as the specification allows; no case has shown a longer wait (worst 20 cycles in 32 phases).
+  stays, as the specification allows; no case has shown a longer wait than the bench's steady-stream case
+  (`+test=latency`, `eg_ready` held high), in which an update on another channel of the streaming slice is
+  first valid on `eg_data` at most 19 cycles after its acceptance, 3 more than a lone update (worst of 36
+  updates in six phases of the stream, `bench_stream_publish_cycles`).
 - Review items A4, A5 and A7 are documented. A1 is fixed in the RTL.
