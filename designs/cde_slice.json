@@ -40,7 +40,6 @@
       "+test=drain",
       "+test=config",
       "+test=status",
-      "+test=status_order",
       "+test=forward",
       "+test=packer",
       "+test=burst",

@@ -45,7 +45,6 @@
       "+test=drain",
       "+test=config",
       "+test=status",
-      "+test=status_order",
       "+test=forward",
       "+test=packer",
       "+test=burst",

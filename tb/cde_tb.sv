@@ -1246,6 +1246,9 @@ module cde_tb;
     int sent;
     int kept;
 
+    // Reads against beats one to three edges away, from reset
+    status_order();
+
     // Status reads under long backpressure
     sb.drops_allowed = 1'b1;
     ready_percent = 0;
@@ -1396,7 +1399,7 @@ module cde_tb;
     end
   endtask
 
-  task automatic run_status_order();
+  task automatic status_order();
     int reads;
     int replies;
 
@@ -1975,20 +1978,19 @@ module cde_tb;
     wait_ready();
 
     case (test)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "drain":        run_drain();
-      "config":       run_config();
-      "status":       run_status();
-      "status_order": run_status_order();
-      "forward":      run_forward();
-      "packer":       run_packer();
-      "burst":        run_burst();
-      "reset_core":   run_reset_core();
-      "reset_ts":     run_reset_ts();
-      "reset_both":   run_reset_both();
-      "cases":        run_cases();
-      default:        sb.fail($sformatf("unknown test %s", test));
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "drain":      run_drain();
+      "config":     run_config();
+      "status":     run_status();
+      "forward":    run_forward();
+      "packer":     run_packer();
+      "burst":      run_burst();
+      "reset_core": run_reset_core();
+      "reset_ts":   run_reset_ts();
+      "reset_both": run_reset_both();
+      "cases":      run_cases();
+      default:      sb.fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
