@@ -146,9 +146,15 @@ $(SLICE)/slew.stamp: flow/scripts/slew_repair.tcl $(TREE_REPORTS) $(STAGE_SCRIPT
 $(SLICE)/slew.odb: $(SLICE)/repaired.odb $(SLICE)/slew.stamp
 	$(call stage,flow/scripts/slew_repair.tcl,$<,$@,$(SLICE_SDC),$(SLICE_SLEW_REPAIR) REPORT_DIR=$(SLICE)/reports/slew)
 
+# Setup misses left on the new routes, by flavour swaps
+$(SLICE)/swapped.stamp: flow/cde_slice/setup_swap.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(SLICE_SDC) FORCE
+	$(stamp)
+$(SLICE)/swapped.odb: $(SLICE)/slew.odb $(SLICE)/swapped.stamp
+	$(call stage,flow/cde_slice/setup_swap.tcl,$<,$@,$(SLICE_SDC),REPORT_DIR=$(SLICE)/reports/swapped)
+
 $(SLICE)/final.stamp: flow/scripts/final.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(SLICE_SDC) FORCE
 	$(stamp)
-$(SLICE)/final.odb: $(SLICE)/slew.odb $(SLICE)/final.stamp
+$(SLICE)/final.odb: $(SLICE)/swapped.odb $(SLICE)/final.stamp
 	$(call stage,flow/scripts/final.tcl,$<,$@,$(SLICE_SDC),REPORT_DIR=$(SLICE)/reports/final DEF=$(SLICE)/final.def \
 	  SPEF=$(SLICE)/final.spef)
 

@@ -1,0 +1,92 @@
+# cde_slice setup misses left after the slew stage, by flavour swaps that move no wire
+
+source flow/scripts/setup.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# Parasitics for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $report_dir/routed.spef
+write_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+proc worst_slack {delay corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc setup_misses {} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    lappend misses [list [get_cells -of_objects [get_property $path endpoint]] \
+      [get_cells -of_objects [get_property $path startpoint]]]
+  }
+  return $misses
+}
+
+proc swap_to_slvt {inst swaps_name} {
+  upvar $swaps_name swaps
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> stem]} {
+    return 0
+  }
+  set name [[sta::sta_to_db_inst $inst] getName]
+  replace_cell $inst ${stem}_SL
+  dict set swaps $name ${stem}_SL
+  puts "Swapped $name from $master to ${stem}_SL"
+  return 1
+}
+
+# Swaps
+# The slew stage routes every signal net again, and on the tracker's request paths that took up to 23 ps after
+# the repair stage had met them with 17 ps to spare. Those paths start at update registers behind the read
+# clock gate, whose leaf is about 50 ps later than the tracker's. The SLVT flavour of a cell has the same
+# footprint and pins, so a missed endpoint's register takes it first, and then the leaf buffer that clocks the
+# start register, which brings that launch earlier. Hold at the fast corner is read again after the swaps.
+set swaps {}
+set misses [setup_misses]
+puts "Setup misses at SS before the swaps: [llength $misses], worst [format %.2f [worst_slack max slow]] ps"
+foreach miss $misses {
+  swap_to_slvt [lindex $miss 0] swaps
+}
+foreach miss [setup_misses] {
+  set clock_pin [get_pins -of_objects [lindex $miss 1] -filter "is_clock == 1"]
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+    set leaf [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property $leaf ref_name]] && ![dict exists $swaps [[sta::sta_to_db_inst $leaf] getName]]} {
+      swap_to_slvt $leaf swaps
+    }
+  }
+}
+set setup [worst_slack max slow]
+set hold [worst_slack min fast]
+puts "Flavour swaps for setup: [dict size $swaps]"
+puts [format "Worst setup slack at SS %.2f ps, hold slack at FF %.2f ps" $setup $hold]
+if {$hold < 0} {
+  error "the swaps leave hold at FF at [format %.2f $hold] ps"
+}
+
+# The swaps are written into a copy of the database read from the input file, since the extraction has dropped
+# the router's patches from this session.
+set written [odb::dbDatabase_create]
+odb::read_db $written $::env(IN_DB)
+set written_block [[$written getChip] getBlock]
+dict for {name master} $swaps {
+  [$written_block findInst $name] swapMaster [$written findMaster $master]
+}
+odb::write_db $written $::env(OUT_DB)
+source flow/scripts/tree_reports.tcl
