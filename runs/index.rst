@@ -387,3 +387,12 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      -
+   * - ``status_read_order.rst``, the slice of the mended RTL (0da2fd9, swap stage of e893f39), sign-off (SIGNOFF FAIL on clock-pin slew at TT)
+     - slice
+     - GDS
+     - +4.6
+     - 0
+     - +5.6
+     -
+     - 0 router violations
+     - 5,625.9

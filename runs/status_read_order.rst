@@ -1,0 +1,134 @@
+Status reads in ingress order and the hand-off SDC
+===================================================
+
+Two status reads broke the order rules of *Annobon-CDE interface*: a read of a slice's updates-accepted
+counter one cycle after an update returned the count without it, and a read of an interval register
+returned the value of a write accepted one cycle after the read. A third fault was in the hand-off step:
+the SDC written for each mode also held the flow's own constraints. Commit ``0da2fd9`` mends all three,
+and the layout of both levels is built again from it.
+
+Updates-accepted counter
+------------------------
+
+The slice fed its counter from ``dirty_set``, which the update pipeline drives from ``read_valid``, the
+merge stage. For an update accepted at edge *a* the counter incremented at *a* + 3. A read accepted at
+*a* + 1 reaches the slice's configuration register at *a* + 2, and ``reply_data`` loads the counter at
+*a* + 3, the edge of the increment, so it took the old count. The counter now counts ``update_valid``, the
+update in the slice input register, and increments at *a* + 2. A read one beat behind the update then sees
+it, and a read one beat ahead of it still does not, since it loads the counter at *a* + 2.
+
+Interval read
+-------------
+
+``top_status`` loaded ``third_data`` from the interval register at edge *r* + 3 for a read accepted at
+*r*, and ``top_config`` writes a beat accepted at *r* + 1 into the register at *r* + 2. The read now takes
+the interval at its first pipeline stage (edge *r* + 1) and carries it down the pipeline in 32 more flops.
+The dropped counters were already exact, since their increments lag acceptance by two edges, and the
+channel map is read in the slice after every earlier write has taken effect and before any later one.
+
+Bench
+-----
+
+``+test=status`` now opens, from reset, with directed reads against beats one to three edges away: each
+slice's updates-accepted counter after and before an update, the dropped-update counter both ways, and
+each interval register between two writes with the later write one to three edges after the read. The
+scoreboard checks each reply exactly, and a helper task fails unless each beat is accepted on its own edge
+(104 beats). Built with Verilator from the committed bench:
+
+==========================  ===========  ==================================================
+RTL                         Result       Mismatches
+==========================  ===========  ==================================================
+``f57216a`` (before)        BENCH FAIL   10: six slices' counters, four interval registers
+``0da2fd9``                 BENCH PASS   none
+==========================  ===========  ==================================================
+
+The first and seventh of the ten::
+
+    MISMATCH 154000: status read of 00000800 returned 00000000, expected 00000001
+    MISMATCH 792000: status read of 00000400 returned 00000000, expected 0000003d
+
+Both faults show only at distance 1. The old RTL passed the twelve runs of before, so no earlier run could
+see them. The reads were first written as a run of their own, which the same build showed failing and
+passing the same way, also with eight slices (``+define+CDE_SLICES=8``). The bench may hold at most 12
+runs, so they were moved to the head of ``+test=status``. The order of the dropped-read counter (0x0411)
+against a read one beat away is not tested.
+
+Hand-off SDC
+------------
+
+``handoff_level`` ran ``write_sdc.tcl`` with ``SDC`` set to the level's flow file, which ``setup.tcl`` read
+before the mode file. The flow file's own branch then reached the written files: the multicycles from
+``scan_en``, ``test_mode`` and the scan ports, and at the top the extra setup and hold uncertainty at the
+slice clock pins. ``setup.tcl`` now skips ``read_sdc`` when ``SDC`` is empty, and the hand-off step passes
+it empty, so each file is its mode file read alone on the final layout. ``scripts/checks/handoff_sdc.sh``
+then writes the mode file alone again in a session of its own and compares the two, and the hand-off step
+fails on any difference.
+
+On the slice's final layout of this run (commit ``e893f39``), the files written the old way and the new way
+were each compared with the mode file read alone:
+
+===========  ==================================================  ============================
+Mode         Written with the flow file first (old)              Written from the mode alone
+===========  ==================================================  ============================
+func         FAIL, 6 lines more                                  PASS, 1,397 lines
+shift        FAIL, 6 lines more                                  PASS, 1,397 lines
+===========  ==================================================  ============================
+
+The six lines are the flow's multicycles from ``scan_en`` and ``test_mode``::
+
+    > set_multicycle_path -setup\
+    >     -from [list [get_ports {scan_en}]\
+    >            [get_ports {test_mode}]] 10
+
+The top's files and those of stepping B are compared by ``make handoff`` in the release run, which had not
+reached the hand-off step when this record was written.
+
+Layout of the mended RTL
+------------------------
+
+The slice was built again from synthesis on ``0da2fd9`` at 8 threads. Its repair stage met setup with
+17.3 ps to spare on its own estimate, but the slew stage, which routes every signal net again, left four
+tracker request registers short at SS:
+
+==============  ======================  ======================  =====================
+Stage           Setup WNS at SS         TNS (endpoints)         Hold WNS at FF
+==============  ======================  ======================  =====================
+global route    -12.7 ps                -190.3 ps (38)          -1.8 ps
+repair          -5.8 ps                 -8.3 ps (5)             +6.5 ps
+slew            -4.4 ps                 -9.1 ps (4)             +7.3 ps
+setup swaps     +4.6 ps                 0                       +5.6 ps
+==============  ======================  ======================  =====================
+
+The worst path runs from ``update.dirty_index[6]`` to ``tracker.request_early[72]``, with every cell already
+SLVT. Its start register sits behind the update read clock gate, whose leaf reached it at 285.7 ps against
+236.6 ps at the tracker register, so the path lost 49 ps to skew::
+
+    285.69 ^ update.dirty_index[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+   1179.60 ^ tracker.request_early[72]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+     -4.38   slack (VIOLATED)
+
+A new stage after the slew stage (``flow/cde_slice/setup_swap.tcl``, commit ``e893f39``) swaps each missed
+endpoint register to SLVT (-4.4 to -1.45 ps) and then the leaf buffer of the remaining start register
+(``clkbuf_3_3__f_update.read_clock``, BUFx12f), which brings the launch earlier. Five swaps, no wire moved.
+The worst clock slew stays 89.2 ps at ``update.merged_record[87]``, as before the swaps.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/cde_slice.toml --record`` on the slice of ``e893f39`` (its figures were not committed,
+since the layout must change again) gave SIGNOFF FAIL with one failed check::
+
+    FAIL  clocks       8 of 10 items passed, 940 s
+            fail slew/func/TT: 77.93 ps (at most 60), update.merged_record[87]$_SDFFE_PP0P_/CLK; 5 of 5493 pins over
+
+The other 27 checks passed, the bench with the new status reads among them, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge. Setup at SS read +4.6 ps and hold at FF +5.6 ps, as the swap
+stage had reported.
+
+The five registers are clocked by ``wire11302``, a BUFx4f that sits 22 um west of them on the
+``update.merged_clock`` tree, so its 13.6 fF of wire turns 57.2 ps at its output into 89.2 ps at SS at the
+pins. The flow judges clock pins only against the SDC's 90 ps at SS, which the pins meet, while sign-off's
+bar is 60 ps at TT, about 68 ps at SS on this net. Setting a 65 ps clock-path limit before the slew stage's
+report of loads over the limit flagged none of these pins in a trial session, so that report does not
+cover clock pins as it stands, and the fix was not made in this run. The slice ECO and the top were started on
+this slice and are built on views that will change.

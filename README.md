@@ -16,26 +16,25 @@ merges their output onto egress with a sequence number for each channel.
 `final.odb`). Six slices stand in two rows facing the routed spine, and the rulers on the north edge mark
 the egress, ingress and time-of-day pins, with their spans in microns.*
 
-**Status at this landing: release 1.0 is made, at commit `e7c029e`.** One `make signoff` in an empty
-build folder, begun on `044038f` and resumed in the same folder on `e7c029e` (a commit of records and
-documents alone, so make built no stage twice), built both levels of both steppings to GDS and timing
-views, wrote the hand-off set, and `signoff run --release` gave SIGNOFF PASS on `cde_slice`, `cde_top`,
-`cde_slice_eco` and `cde_top_eco`. The project's checks, the scan shift simulations, flat timing of both
-steppings and the figure sheet passed too: 16 of 16 steps. `signoff/pending` is empty. The open items
-below are margins and listed weaknesses, none of them a failed check.
+**Status at this landing: the RTL has changed since release 1.0, and the layout of the new RTL is being
+built.** Release 1.0, at commit `e7c029e`, is the last release: one `make signoff` from an empty build
+folder that gave SIGNOFF PASS with the release bars on `cde_slice`, `cde_top`, `cde_slice_eco` and
+`cde_top_eco` (`runs/release_1_0.rst`). The figures in the table below are that release's and describe
+its layout, built from the RTL before commit `0da2fd9`.
 
-One fault of that run's own output is known: the figure sheet that it wrote gave the top ECO 560 changed
-cells and 71 resized, one short of its final layout, because `make figures` read the ECO's repair stage
-before the register swap. Commit `36e7f52` mends `make figures`. The sheet in `doc/figures.rst`, generated
-from the sign-off runs of the builds below, whose figures the release repeated to the last digit, reads
-561 and 72. On `36e7f52` the release steps ran again in the same folder, and 13 of 16 had passed, with
-SIGNOFF PASS again on `cde_slice` and `cde_slice_eco`, when the machine was shut down with the top's two
-sign-offs and the figure sheet still running; the folder was lost with it. A third start of the run, from an empty folder on `36e7f52` on a new
-machine, rebuilt the slice, the slice ECO and the top byte for byte as the second start, and gave SIGNOFF
-PASS with the release bars again on `cde_slice` and `cde_slice_eco`, with the slices' checks and both
-scan shift simulations passed; the top's sign-off and the top ECO were
-still running when this landing was made (`runs/release_1_0.rst`). The landing
-checks ran in full on `36e7f52` on the new machine: 9 passed, 0 failed.
+Commit `0da2fd9` makes two status reads keep ingress order, which the RTL of release 1.0 broke. A read of a
+slice's updates-accepted counter one cycle after an update returned the count without it, and a read of an
+interval register returned the value of a configuration write accepted one cycle after the read. It also
+writes each hand-off SDC from its mode file alone; before, the flow's own multicycles and slice-pin
+uncertainties reached the delivered files. `+test=status` now opens with directed reads that fail on the
+old RTL and pass on the new one (`runs/status_read_order.rst`). Both levels and both steppings must
+therefore be laid out and signed off again. The slice of the new RTL has been built to GDS and
+views (commit `e893f39`, which adds a stage of setup flavour swaps after the slew stage), and `signoff run
+signoff/cde_slice.toml` on it gave SIGNOFF FAIL on one check: the clock slew at five register clock pins at TT
+reads 77.9 ps against sign-off's 60 ps, behind a wire buffer placed 22 um from them. The other 27 checks
+passed and six had nothing to judge, with setup +4.6 ps at SS and hold +5.6 ps at FF. The top, the slice
+ECO and the top ECO of the new RTL have not been completed or signed off, and no release includes the mend
+yet.
 
 ## Targets and results
 
@@ -198,6 +197,14 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 ## Open items
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
+
+- The layout of the RTL of `0da2fd9` is not signed off. Its slice fails sign-off's clock-pin slew at TT
+  (77.9 ps against 60 at `update.merged_record[87]` and four registers beside it, 89.2 ps at SS against the
+  flow's 90), because the slew stage judges clock pins only by the SDC's 90 ps at SS. Its setup at SS is
+  +4.6 ps after the new swap stage (`runs/status_read_order.rst`). The top, both ECOs, the hand-off set of
+  the new layout and its figure sheet remain to be built and signed off, and `runs/signoff.csv` still
+  holds release 1.0's figures, so the release bars will fail until the new layout is recorded.
+- The order of the dropped-read counter (0x0411) against a read one beat away has no directed test.
 
 - The figure sheet of the mended `make figures` (`36e7f52`) has not yet been written by a release run:
   the steps again on `36e7f52` lost their folder with the machine, and the third start was stopped before
