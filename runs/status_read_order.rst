@@ -32,7 +32,7 @@ Bench
 ``+test=status`` now opens, from reset, with directed reads against beats one to three edges away: each
 slice's updates-accepted counter after and before an update, the dropped-update counter both ways, and
 each interval register between two writes with the later write one to three edges after the read. The
-scoreboard checks each reply exactly, and a helper task fails unless each beat is accepted on its own edge
+scoreboard checks each reply exactly, and a bench task fails unless each beat is accepted on its own edge
 (104 beats). Built with Verilator from the committed bench:
 
 ==========================  ===========  ==================================================
