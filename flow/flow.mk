@@ -139,7 +139,7 @@ $(SLICE)/repaired.odb: $(SLICE)/route.odb $(SLICE)/repaired.stamp
 	$(call stage,flow/scripts/post_route.tcl,$<,$@,$(SLICE_SDC),$(SLICE_REPAIR) REPORT_DIR=$(SLICE)/reports/repaired)
 
 # Slew on the new routes, with the changed nets routed again
-SLICE_SLEW_REPAIR = SLEW_MARGIN=20
+SLICE_SLEW_REPAIR = SLEW_MARGIN=20 CLOCK_PIN_SLEW=65
 $(SLICE)/slew.stamp: STAMP_SETTINGS = $(SLICE_SLEW_REPAIR)
 $(SLICE)/slew.stamp: flow/scripts/slew_repair.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(SLICE_SDC) FORCE
 	$(stamp)
@@ -204,7 +204,11 @@ top-place: $(TOP)/placed.odb
 $(TOP)/synth.stamp: STAMP_SETTINGS = $(DONT_USE)
 $(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) flow/cde_top/config.mk FORCE
 	$(stamp)
-$(TOP)/synth.odb: $(TOP)/synth.stamp $(SLICE_VIEWS)/cde_slice.lef $(SLICE_VIEWS)/cde_slice_slow.lib
+# The top is built on the slice's views, and runs again when their content changes, not their dates.
+$(TOP)/slice_views.stamp: $(SLICE_VIEWS)/cde_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/cde_slice_$(corner).lib) \
+  FORCE
+	$(stamp)
+$(TOP)/synth.odb: $(TOP)/synth.stamp $(TOP)/slice_views.stamp
 	rm -rf $(TOP)/orfs
 	$(ORFS) DESIGN_CONFIG=flow/cde_top/config.mk WORK_HOME=$(TOP)/orfs synth > $(TOP)/synth.log 2>&1 || \
 	  { tail -30 $(TOP)/synth.log; exit 1; }
@@ -213,7 +217,7 @@ $(TOP)/synth.odb: $(TOP)/synth.stamp $(SLICE_VIEWS)/cde_slice.lef $(SLICE_VIEWS)
 
 $(TOP)/floorplan.stamp: flow/cde_top/floorplan.tcl $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
-$(TOP)/floorplan.odb: $(TOP)/synth.odb $(TOP)/floorplan.stamp $(SLICE_VIEWS)/cde_slice_fast.lib
+$(TOP)/floorplan.odb: $(TOP)/synth.odb $(TOP)/floorplan.stamp
 	$(call stage,flow/cde_top/floorplan.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) PIN_FILE=$(TOP)/pins.tcl)
 
 $(TOP)/power.stamp: flow/cde_top/power.tcl $(STAGE_SCRIPTS) $(TOP_SDC) FORCE

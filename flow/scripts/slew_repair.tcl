@@ -70,6 +70,21 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
+
+# Register clock pins
+# The limits above leave a register's clock pin at up to 96 ps, and sign-off holds it to 60 ps at TT. Five
+# update registers 22 um from their leaf buffer read 78 ps at TT, 89 at SS, on the wire alone: a larger buffer
+# there still gave 65 at TT. Register clock pins over CLOCK_PIN_SLEW at SS (60 ps at TT is about 68 there) join
+# the loads above, and a buffer at their centre drives them.
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW)} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $loads $net] || $pin ni [dict get $loads $net]} {
+      dict lappend loads $net $pin
+      puts "Clock pin [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps"
+    }
+  }
+}
 proc load_centre {pins} {
   set x 0.0
   set y 0.0
