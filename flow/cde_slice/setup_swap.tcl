@@ -55,20 +55,63 @@ proc swap_to_slvt {inst swaps_name} {
 # The slew stage routes every signal net again, and on the tracker's request paths that took up to 23 ps after
 # the repair stage had met them with 17 ps to spare. Those paths start at update registers behind the read
 # clock gate, whose leaf is about 50 ps later than the tracker's. The SLVT flavour of a cell has the same
-# footprint and pins, so a missed endpoint's register takes it first, and then the leaf buffer that clocks the
-# start register, which brings that launch earlier. Hold at the fast corner is read again after the swaps.
+# footprint and pins, so a missed endpoint's register takes it first, and then the clock path of the start
+# register, which brings that launch earlier. Hold at the fast corner is read again after the swaps.
 set swaps {}
 set misses [setup_misses]
 puts "Setup misses at SS before the swaps: [llength $misses], worst [format %.2f [worst_slack max slow]] ps"
 foreach miss $misses {
   swap_to_slvt [lindex $miss 0] swaps
 }
-foreach miss [setup_misses] {
-  set clock_pin [get_pins -of_objects [lindex $miss 1] -filter "is_clock == 1"]
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
-    set leaf [get_cells -of_objects $driver]
-    if {[string match BUF* [get_property $leaf ref_name]] && ![dict exists $swaps [[sta::sta_to_db_inst $leaf] getName]]} {
-      swap_to_slvt $leaf swaps
+# Clock buffers and gates of a register's clock path, from its leaf toward the root
+proc clock_path_cells {register} {
+  set cells {}
+  set pin [get_pins -of_objects $register -filter "is_clock == 1"]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|ICG)} [get_property $cell ref_name]]} {
+      break
+    }
+    lappend cells $cell
+    set pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+    if {$pin eq ""} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    if {[llength $pin] != 1} {
+      break
+    }
+  }
+  return $cells
+}
+
+# Where a start register still misses, the first cell of its clock path that does not also clock the
+# endpoint, leaf first, takes its SLVT flavour, a round at a time. On the slice of commit c7d568d one path
+# was still 1.5 ps short after its leaf buffer's swap; the next cell up is the root buffer of the same gated
+# tree.
+for {set round 0} {$round < 4} {incr round} {
+  set misses [setup_misses]
+  if {![llength $misses]} {
+    break
+  }
+  foreach miss $misses {
+    set capture {}
+    foreach cell [clock_path_cells [lindex $miss 0]] {
+      dict set capture [get_full_name $cell] 1
+    }
+    foreach cell [clock_path_cells [lindex $miss 1]] {
+      if {[dict exists $capture [get_full_name $cell]]} {
+        break
+      }
+      if {[dict exists $swaps [[sta::sta_to_db_inst $cell] getName]]} {
+        continue
+      }
+      if {[swap_to_slvt $cell swaps]} {
+        break
+      }
     }
   }
 }
