@@ -11,24 +11,26 @@ cde_slice,bench_cycles,5512
 cde_slice,bench_drain_beat_pct,100
 cde_slice,bench_latency_cycles,16
 cde_slice,bench_move_publish_cycles,18
+cde_slice,bench_status_order_replies,44
+cde_slice,bench_status_order_timed_beats,104
 cde_slice,bench_status_reads_dropped,20
 cde_slice,bench_status_replies_kept,12
 cde_slice,bench_stream_publish_cycles,19
 cde_slice,bench_workload_cycles,5029
 cde_slice,bench_workload_end_ns,5003.7
 cde_slice,bench_workload_start_ns,256.3
-cde_slice,cell_area_um2,5544.77
+cde_slice,cell_area_um2,5626.16
 cde_slice,core_area_um2,13297
 cde_slice,die_area_um2,13831.2
 cde_slice,excepted_endpoints,0
 cde_slice,exceptions,4
-cde_slice,hold_slack_ns,0.005438
+cde_slice,hold_slack_ns,0.004034
 cde_slice,period_ns,0.943
-cde_slice,power_mw,60.1454
-cde_slice,setup_slack_ns,0.015607
-cde_slice,synth_cells,32697
+cde_slice,power_mw,60.1857
+cde_slice,setup_slack_ns,0.004886
+cde_slice,synth_cells,32997
 cde_slice,timed_endpoints,23522
-cde_slice,wire_length_um,292933
+cde_slice,wire_length_um,304176
 cde_slice_eco,bench_accept_pct,100
 cde_slice_eco,bench_alternating_beat_pct,100
 cde_slice_eco,bench_burst_delay_many,162
