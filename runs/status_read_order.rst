@@ -112,23 +112,76 @@ endpoint register to SLVT (-4.4 to -1.45 ps) and then the leaf buffer of the rem
 (``clkbuf_3_3__f_update.read_clock``, BUFx12f), which brings the launch earlier. Five swaps, no wire moved.
 The worst clock slew stays 89.2 ps at ``update.merged_record[87]``, as before the swaps.
 
-Slice sign-off
---------------
+First slice sign-off
+--------------------
 
 ``signoff run signoff/cde_slice.toml --record`` on the slice of ``e893f39`` (its figures were not committed,
-since the layout must change again) gave SIGNOFF FAIL with one failed check::
+since the layout had to change again) gave SIGNOFF FAIL with one failed check::
 
     FAIL  clocks       8 of 10 items passed, 940 s
             fail slew/func/TT: 77.93 ps (at most 60), update.merged_record[87]$_SDFFE_PP0P_/CLK; 5 of 5493 pins over
 
-The other 27 checks passed, the bench with the new status reads among them, and frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge. Setup at SS read +4.6 ps and hold at FF +5.6 ps, as the swap
-stage had reported.
+The other 27 checks passed, the bench with the new status reads among them. Setup at SS read +4.6 ps and
+hold at FF +5.6 ps, as the swap stage had reported.
 
-The five registers are clocked by ``wire11302``, a BUFx4f that sits 22 um west of them on the
-``update.merged_clock`` tree, so its 13.6 fF of wire turns 57.2 ps at its output into 89.2 ps at SS at the
-pins. The flow judges clock pins only against the SDC's 90 ps at SS, which the pins meet, while sign-off's
-bar is 60 ps at TT, about 68 ps at SS on this net. Setting a 65 ps clock-path limit before the slew stage's
-report of loads over the limit flagged none of these pins in a trial session, so that report does not
-cover clock pins as it stands, and the fix was not made in this run. The slice ECO and the top were started on
-this slice and are built on views that will change.
+The five registers were clocked by ``wire11302``, a BUFx4f 22 um west of them on the ``update.merged_clock``
+tree, whose 13.6 fF of wire turned 57.2 ps at its output into 89.2 ps at SS at the pins. The flow judged
+clock pins only against the SDC's 90 ps at SS, which they met, while sign-off's bar is 60 ps at TT, about
+68 ps at SS on this net. A timing session on that final layout at TT, with the driver's master replaced in
+turn, read at the worst pin:
+
+==========================  =================
+Driver of the five pins     Clock slew at TT
+==========================  =================
+BUFx4f, LVT (as built)      77.9 ps
+BUFx4f, SLVT                75.5 ps
+BUFx6f, SLVT                70.2 ps
+BUFx12f, SLVT               65.6 ps
+==========================  =================
+
+The slew is the wire's, so no flavour swap or sizing at the driver meets the bar.
+
+Clock-pin slew in the slew stage
+--------------------------------
+
+Commit ``c7d568d`` makes the slew stage add every register clock pin over ``CLOCK_PIN_SLEW`` (65 ps at SS)
+to the loads that it splits and buffers. On the slice's repaired database it found the same five pins at
+90.5 to 91.6 ps and put two BUFx6f at their centres (three buffers on two nets in all, nine nets changed).
+The same commit makes the top's synthesis depend on the content of the slice's views rather than their
+dates.
+
+The slew stage routes every signal net again, and this time the routes left 13 setup misses at SS, worst
+-10.43 ps, on the same tracker request paths. The swap stage took the thirteen endpoint registers and the
+leaf buffer ``clkbuf_3_3__f_update.read_clock`` to SLVT and stopped at -1.49 ps on
+``update.dirty_index[6]`` to ``tracker.request_early[72]``. Commit ``bfa9971`` lets it go on up the start
+register's clock path, one cell a round, while the cell does not also clock the endpoint. The next cell,
+the root buffer ``clkbuf_0_update.read_clock``, took the path to +4.89 ps:
+
+==================================  ================  =================
+Swap stage                          Setup WNS at SS   Hold WNS at FF
+==================================  ================  =================
+before the swaps                    -10.43 ps         (not read)
+endpoints and leaf (``c7d568d``)    -1.49 ps          +5.37 ps
+and the root buffer (``bfa9971``)   +4.89 ps          +4.03 ps
+==================================  ================  =================
+
+Fifteen swaps in all, no wire moved.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/cde_slice.toml --record`` on the slice of ``bfa9971`` gave SIGNOFF PASS, 28 checks
+passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge. Its figures are in
+``runs/signoff.csv`` (commit ``ee2afc0``):
+
+==========================================  ==============================================================
+Figure                                      Value
+==========================================  ==============================================================
+Setup WNS at SS / TT / FF                   +4.9 / +82.2 / +113.8 ps
+Hold WNS at SS / TT / FF                    +18.4 / +10.1 / +4.0 ps
+Clock-pin slew at TT                        32.4 ps worst (at most 60)
+Port registers from the mean at SS          30.1 ps worst (at most 47.15)
+IR drop                                     0.67% VDD, 0.98% VSS (at most 1% each)
+Power at TT                                 60.19 mW
+Cells                                       32,997 synthesized, 41,358 placed, 5,626.2 um2
+==========================================  ==============================================================

@@ -1,4 +1,4 @@
-# cde_slice setup misses left after the slew stage, by flavour swaps that move no wire
+# cde_slice SRAM clock leads and setup misses left after the slew stage, by flavour swaps that move no wire
 
 source flow/scripts/setup.tcl
 set report_dir $::env(REPORT_DIR)
@@ -58,6 +58,74 @@ proc swap_to_slvt {inst swaps_name} {
 # footprint and pins, so a missed endpoint's register takes it first, and then the clock path of the start
 # register, which brings that launch earlier. Hold at the fast corner is read again after the swaps.
 set swaps {}
+
+# SRAM clock leads
+# The tree stage picks each SRAM's tap for a lead of SRAM_LEAD over the mean clock arrival at its input
+# registers, but the taps are whole tree nets, and routing moves the arrivals. On the slice of commit c7d568d
+# three SRAMs came out at 65 to 73 ps at SS against the specification's 40 to 60. The RVT flavour of the
+# SRAM's BUFx16f adds about 12 ps at SS and its SLVT flavour takes off a few, so a lead outside 40 to 60 ps
+# swaps that buffer, and then its tap buffer, toward the window. This comes before the setup swaps, since a
+# later SRAM clock takes time from the read paths.
+proc sram_lead {sram} {
+  set inputs {}
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {rclk wclk}} {
+      lappend inputs $pin
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no input register found for [get_full_name $sram]"
+  }
+  return [expr {$sum / $count - [get_property [get_pins [get_full_name $sram]/rclk] arrival_max_rise]}]
+}
+
+proc swap_flavour {inst flavour swaps_name} {
+  upvar $swaps_name swaps
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t)_(L|R|SL)$} $master -> stem current] || $current eq $flavour} {
+    return 0
+  }
+  set name [[sta::sta_to_db_inst $inst] getName]
+  replace_cell $inst ${stem}_$flavour
+  dict set swaps $name ${stem}_$flavour
+  puts "Swapped $name from $master to ${stem}_$flavour"
+  return 1
+}
+
+foreach sram [get_cells -filter "ref_name == fakeregfile_128x64" *] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $sram]/rclk]] \
+    -filter "direction == output"]]
+  set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver \
+    -filter "direction == input"]] -filter "direction == output"]]
+  set lead [sram_lead $sram]
+  puts [format "SRAM %s clock lead at SS %.1f ps" [get_full_name $sram] $lead]
+  foreach buffer [list $driver $tap] {
+    if {$lead > 60.0} {
+      set flavour R
+    } elseif {$lead < 40.0} {
+      set flavour SL
+    } else {
+      break
+    }
+    if {[swap_flavour $buffer $flavour swaps]} {
+      set lead [sram_lead $sram]
+      puts [format "  now %.1f ps" $lead]
+    }
+  }
+  if {$lead < 40.0 || $lead > 60.0} {
+    error [format "the clock lead of %s stays at %.1f ps" [get_full_name $sram] $lead]
+  }
+}
+
 set misses [setup_misses]
 puts "Setup misses at SS before the swaps: [llength $misses], worst [format %.2f [worst_slack max slow]] ps"
 foreach miss $misses {
@@ -117,7 +185,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set setup [worst_slack max slow]
 set hold [worst_slack min fast]
-puts "Flavour swaps for setup: [dict size $swaps]"
+puts "Flavour swaps: [dict size $swaps]"
 puts [format "Worst setup slack at SS %.2f ps, hold slack at FF %.2f ps" $setup $hold]
 if {$hold < 0} {
   error "the swaps leave hold at FF at [format %.2f $hold] ps"
