@@ -26,7 +26,7 @@ cde_slice,excepted_endpoints,0
 cde_slice,exceptions,4
 cde_slice,hold_slack_ns,0.004034
 cde_slice,period_ns,0.943
-cde_slice,power_mw,60.1857
+cde_slice,power_mw,60.1839
 cde_slice,setup_slack_ns,0.004886
 cde_slice,synth_cells,32997
 cde_slice,timed_endpoints,23522

@@ -167,12 +167,42 @@ and the root buffer (``bfa9971``)   +4.89 ps          +4.03 ps
 
 Fifteen swaps in all, no wire moved.
 
+SRAM clock lead
+---------------
+
+``signoff run --record`` passed on the slice of ``bfa9971``, but the project's ``sram_lead`` check
+(``scripts/checks/run.sh cde_slice``) failed: three SRAMs led their input registers by more than the
+specification's 40 to 60 ps at SS. The same check on the slew stage's and the repair stage's databases read
+the same leads, so they came from the tree, not from the new stages. The tree stage had already given two
+of them 62 ps at its taps (its ``sram_taps.rpt``), since a tap is a whole tree net, and routing added 7 to
+12 ps. A timing session on that final layout read the SRAM clock pins about 12 ps later with the RVT
+flavour of the SRAM's BUFx16f, and about 10 ps more with the RVT flavour of its tap buffer too; hold at the
+SRAM inputs at SS stayed over 41 ps with both.
+
+Commit ``567e76c`` makes the swap stage bring each lead into 40 to 60 ps first, the SRAM's buffer and then
+its tap buffer, toward RVT over the window and SLVT under it, and fail if a lead stays outside:
+
+=======================================  =================  =================
+SRAM                                     Lead at SS before  After the swap
+=======================================  =================  =================
+``publish.published[0]``                 48.4 ps            (kept)
+``publish.published[1]``                 56.8 ps            (kept)
+``publish.published[2]``                 69.2 ps            57.2 ps
+``update.book[0]``                       73.0 ps            59.2 ps
+``update.book[1]``                       65.8 ps            54.7 ps
+``update.book[2]``                       59.8 ps            (kept)
+=======================================  =================  =================
+
+Only the three SRAM buffers changed; the setup swaps that follow came out as before, and the stage read
+setup at SS +4.89 ps and hold at FF +4.03 ps again.
+
 Slice sign-off
 --------------
 
-``signoff run signoff/cde_slice.toml --record`` on the slice of ``bfa9971`` gave SIGNOFF PASS, 28 checks
-passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge. Its figures are in
-``runs/signoff.csv`` (commit ``ee2afc0``):
+``signoff run signoff/cde_slice.toml --record`` on the slice of ``bfa9971`` gave SIGNOFF PASS, and again on
+the slice of ``567e76c``, whose figures are in ``runs/signoff.csv``: 28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge. Every timing figure of the two runs is the same to
+the femtosecond, and power moved from 60.186 to 60.184 mW. On the slice of ``567e76c``:
 
 ==========================================  ==============================================================
 Figure                                      Value
@@ -182,6 +212,10 @@ Hold WNS at SS / TT / FF                    +18.4 / +10.1 / +4.0 ps
 Clock-pin slew at TT                        32.4 ps worst (at most 60)
 Port registers from the mean at SS          30.1 ps worst (at most 47.15)
 IR drop                                     0.67% VDD, 0.98% VSS (at most 1% each)
-Power at TT                                 60.19 mW
+Power at TT                                 60.18 mW
 Cells                                       32,997 synthesized, 41,358 placed, 5,626.2 um2
 ==========================================  ==============================================================
+
+``scripts/checks/run.sh cde_slice`` passed all seven checks on it (SRAM leads 48.4 to 58.4 ps at SS, clock
+slew 64.2 ps worst at a tree pin at SS, hold buffers 4.05% of cell area, SLVT 9.2% of cells), and the scan
+shift simulation of its final netlist (``scripts/scan_shift/run.sh cde_slice``) passed.
