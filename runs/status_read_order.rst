@@ -201,8 +201,8 @@ Slice sign-off
 
 ``signoff run signoff/cde_slice.toml --record`` on the slice of ``bfa9971`` gave SIGNOFF PASS, and again on
 the slice of ``567e76c``, whose figures are in ``runs/signoff.csv``: 28 checks passed, and frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge. The worst setup and hold slack at each corner were the same to
-in both runs, and power moved from 60.186 to 60.184 mW. On the slice of ``567e76c``:
+rebuilt, levels, faults and record had nothing to judge. The worst setup and hold slack at each corner were
+the same in both runs, and power moved from 60.186 to 60.184 mW. On the slice of ``567e76c``:
 
 ==========================================  ==============================================================
 Figure                                      Value
