@@ -280,7 +280,7 @@ $(TOP)/route.odb: $(TOP)/grt.odb $(TOP)/route.stamp
 	$(call stage,flow/scripts/detail_route.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) REPORT_DIR=$(TOP)/reports/route)
 
 # The top's guides come from CUGR, which has no incremental mode, so the top has a repair stage of its own.
-TOP_REPAIR = SLEW_MARGIN=20 SETUP_MARGIN=20 HOLD_MARGIN=10
+TOP_REPAIR = SLEW_MARGIN=20 SETUP_MARGIN=20 HOLD_MARGIN=10 CLOCK_PIN_SLEW=65
 $(TOP)/repaired.stamp: STAMP_SETTINGS = $(TOP_REPAIR)
 $(TOP)/repaired.stamp: flow/cde_top/post_route.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)

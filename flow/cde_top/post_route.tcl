@@ -61,6 +61,36 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
 
+# Register clock pins
+# repair_design leaves clock nets alone, and sign-off holds register clock pins to 60 ps at TT. On the routed
+# top of commit 567e76c two registers of merge.column[2] read 94 ps at SS at the far end of their leaf net,
+# whose other five loads were under 65. Register clock pins over CLOCK_PIN_SLEW at SS (60 ps at TT is about
+# 68 there) get a buffer at their centre on each net, placed and routed with the repair's cells. The clock
+# nets keep their extracted parasitics here, since the repair does not change them.
+set clock_loads {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW)} {
+    dict lappend clock_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    puts "Clock pin [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps"
+  }
+}
+set clock_split 0
+dict for {net pins} $clock_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set centre [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins -location $centre \
+    -buffer_name clock_pin_buffer_$clock_split -net_name clock_pin_net_$clock_split
+  incr clock_split
+}
+puts "Buffers for register clock pins over $::env(CLOCK_PIN_SLEW) ps: $clock_split"
+
 # Legalization
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 set locked {}
@@ -92,7 +122,12 @@ dict for {name pins} $after {
   }
 }
 puts "Nets changed by the repair: $changed"
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+# The unchanged nets keep CUGR's guides, which carried about 1,250 of wire overflow on every build of this
+# floorplan, and the detailed router clears them (2 violations left at the end of the route stage of commit
+# 567e76c, 0 after this stage on earlier builds). On that build FastRoute's incremental update stopped on the
+# overflow (GRT-0232) with 2,603 changed nets, as many as the build before, which it had passed. The detailed
+# route below is the judge: the stage reports the violations that it leaves, and sign-off fails on any.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 
 # Obstructions beside the upper row
 # They keep the global routes of the north nets out of the channels, and every net now has its guides. Left in,
