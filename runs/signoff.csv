@@ -43,25 +43,27 @@ cde_slice_eco,bench_cycles,5512
 cde_slice_eco,bench_drain_beat_pct,100
 cde_slice_eco,bench_latency_cycles,16
 cde_slice_eco,bench_move_publish_cycles,18
+cde_slice_eco,bench_status_order_replies,44
+cde_slice_eco,bench_status_order_timed_beats,104
 cde_slice_eco,bench_status_reads_dropped,20
 cde_slice_eco,bench_status_replies_kept,12
 cde_slice_eco,bench_stream_publish_cycles,19
 cde_slice_eco,bench_workload_cycles,5029
 cde_slice_eco,bench_workload_end_ns,5003.7
 cde_slice_eco,bench_workload_start_ns,256.3
-cde_slice_eco,cell_area_um2,5584.18
-cde_slice_eco,cells_changed,446
+cde_slice_eco,cell_area_um2,5671.74
+cde_slice_eco,cells_changed,521
 cde_slice_eco,core_area_um2,13297
 cde_slice_eco,die_area_um2,13831.2
 cde_slice_eco,excepted_endpoints,0
 cde_slice_eco,exceptions,4
-cde_slice_eco,hold_slack_ns,0.003773
+cde_slice_eco,hold_slack_ns,0.002987
 cde_slice_eco,period_ns,0.943
-cde_slice_eco,power_mw,60.1565
-cde_slice_eco,setup_slack_ns,0.002014
-cde_slice_eco,synth_cells,40726
+cde_slice_eco,power_mw,60.2034
+cde_slice_eco,setup_slack_ns,0.004342
+cde_slice_eco,synth_cells,41358
 cde_slice_eco,timed_endpoints,23522
-cde_slice_eco,wire_length_um,292325
+cde_slice_eco,wire_length_um,303430
 cde_top,bench_accept_pct,100
 cde_top,bench_alternating_beat_pct,100
 cde_top,bench_burst_delay_many,162
