@@ -353,7 +353,9 @@ It returns X for a row read on the edge that writes it, which makes a missing fo
 The macro's Liberty view is at the typical corner only, so its arcs are derated by 10% both ways.
 Read data arrives 218 ps after the clock, or 240 ps derated, and every input needs 50 ps of hold.
 Every SRAM input is driven from a flop placed close to the macro pins (the read address through
-one multiplexer), and the SRAM clock pins are fed 40 to 60 ps ahead of those flops. This clock
+one multiplexer), and the SRAM clock pins are fed 40 to 60 ps ahead of those flops at the slow
+corner. The clock tree step taps each SRAM clock from the tree net nearest that lead, and after
+routing the flavour of each SRAM's clock buffers is chosen to bring its lead into the window. This clock
 lead covers the hold requirement and the hold uncertainty with skew instead of strings of delay cells.
 It also gives the same 40 to 60 ps back to the read data path through the forward select and the
 field replace. The clock tree must size the clock lead for the ECO's 10 ps hold uncertainty, because a
@@ -872,7 +874,9 @@ for both:
 
 Clock nets are held to 90 ps from the start. The clock slew is measured at every pin of the clock
 tree (buffers, gates and clock pins) at each corner and mode on the final layout, and the tree is
-built to meet the limit at the slow corner.
+built to meet the limit at the slow corner. Register clock pins are held to 60 ps at the typical
+corner as well, so the slice's slew stage buffers any register clock pin over 65 ps at the slow
+corner.
 
 The ECO then works on the routed base database. It keeps the clock tree, macros, ports and
 function frozen, adds no flops, keeps setup WNS non-negative at every level, keeps hold buffers

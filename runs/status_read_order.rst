@@ -219,3 +219,15 @@ Cells                                       32,997 synthesized, 41,358 placed, 5
 ``scripts/checks/run.sh cde_slice`` passed all seven checks on it (SRAM leads 48.4 to 58.4 ps at SS, clock
 slew 64.2 ps worst at a tree pin at SS, hold buffers 4.05% of cell area, SLVT 9.2% of cells), and the scan
 shift simulation of its final netlist (``scripts/scan_shift/run.sh cde_slice``) passed.
+
+Slice ECO
+---------
+
+``make eco-slice eco-slice-views`` ran the ``eco/eco.tcl`` of ``ccab126``, unchanged, at 4 threads on the
+slice of ``567e76c``. Its own report: setup at SS +4.3 ps, hold with the 10 ps uncertainty +13.7, +7.0 and
++3.0 ps at SS, TT and FF, no net over 90 ps at any corner, 506 cells changed (1.22% of the base's).
+``signoff run signoff/cde_slice_eco.toml --record`` gave SIGNOFF PASS (29 checks passed; antenna, rebuilt,
+levels, faults and record had nothing to judge), with the same slack, data slew 89.8 ps worst at SS against
+90 (``place9025/A``), clock-pin slew 32.9 ps at TT, 521 cells changed by sign-off's count (437 added, 69
+resized, 15 moved), frozen and equivalence passed, IR drop 0.67% on the worst rail and 60.20 mW at TT.
+``scripts/checks/run.sh cde_slice_eco`` passed all seven checks, the SRAM leads at 48.7 to 59.2 ps.

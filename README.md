@@ -16,43 +16,50 @@ merges their output onto egress with a sequence number for each channel.
 `final.odb`). Six slices stand in two rows facing the routed spine, and the rulers on the north edge mark
 the egress, ingress and time-of-day pins, with their spans in microns.*
 
-**Status at this landing: the RTL has changed since release 1.0, and the layout of the new RTL is being
-built.** Release 1.0, at commit `e7c029e`, is the last release: one `make signoff` from an empty build
-folder that gave SIGNOFF PASS with the release bars on `cde_slice`, `cde_top`, `cde_slice_eco` and
-`cde_top_eco` (`runs/release_1_0.rst`). The figures in the table below are that release's and describe
-its layout, built from the RTL before commit `0da2fd9`.
+**Status at this landing: the RTL has changed since release 1.0. The slice and the slice ECO of the new
+RTL are signed off; the top, the top ECO and the release run of the new RTL are not done.** Release 1.0, at
+commit `e7c029e`, is the last release: one `make signoff` from an empty build folder that gave SIGNOFF PASS
+with the release bars on `cde_slice`, `cde_top`, `cde_slice_eco` and `cde_top_eco`
+(`runs/release_1_0.rst`). Its layout was built from the RTL before commit `0da2fd9`, and the rows of the
+table below that name release 1.0 describe that layout.
 
 Commit `0da2fd9` makes two status reads keep ingress order, which the RTL of release 1.0 broke. A read of a
 slice's updates-accepted counter one cycle after an update returned the count without it, and a read of an
 interval register returned the value of a configuration write accepted one cycle after the read. It also
 writes each hand-off SDC from its mode file alone; before, the flow's own multicycles and slice-pin
 uncertainties reached the delivered files. `+test=status` now opens with directed reads that fail on the
-old RTL and pass on the new one (`runs/status_read_order.rst`). Both levels and both steppings must
-therefore be laid out and signed off again. The slice of the new RTL has been built to GDS and
-views (commit `e893f39`, which adds a stage of setup flavour swaps after the slew stage), and `signoff run
-signoff/cde_slice.toml` on it gave SIGNOFF FAIL on one check: the clock slew at five register clock pins at TT
-reads 77.9 ps against sign-off's 60 ps, behind a wire buffer placed 22 um from them. The other 27 checks
-passed and six had nothing to judge, with setup +4.6 ps at SS and hold +5.6 ps at FF. The top, the slice
-ECO and the top ECO of the new RTL have not been completed or signed off, and no release includes the mend
-yet.
+old RTL and pass on the new one (`runs/status_read_order.rst`). Both levels and both steppings are
+therefore laid out and signed off again:
+
+- the slice of `567e76c` and its ECO gave SIGNOFF PASS, with their figures in `runs/signoff.csv`, and the
+  project's checks and the slice's scan shift simulation pass on them;
+- the top of the new RTL is built on the views of that slice; its repair stage of `a95e806` was running
+  when this landing was made, so the top has no sign-off yet, and the top ECO, flat timing, the hand-off
+  set and the figure sheet of the new layout remain to be made.
 
 ## Targets and results
 
-Figures name the run that made them. Rows that say *release* come from the release run; the runs
-listed after it made the same figures first and are kept as their records.
+Figures name the run that made them. Rows that name release 1.0 come from its release run, on the RTL
+before `0da2fd9`; the runs listed after it made the same figures first and are kept as their records.
 
-- **Release run `e7c029e`:** `make signoff` in an empty build folder, begun on `044038f` and resumed on
+- **Slice `567e76c`:** the slice of the RTL of `0da2fd9`, built from synthesis at 8 threads through the
+  repair stage, then the slew stage of `c7d568d` (register clock pins over 65 ps at SS are buffered) and
+  the swap stage of `567e76c` (each SRAM's clock lead brought into 40 to 60 ps by the flavour of its clock
+  buffer, then SLVT swaps for the last setup misses, up the launch clock path); then `signoff run
+  signoff/cde_slice.toml --record` (SIGNOFF PASS), `scripts/checks/run.sh cde_slice` and the scan shift
+  simulation of its final netlist (`runs/status_read_order.rst`). The stages before the slew stage were
+  built on `0da2fd9` and kept by make, since their inputs did not change.
+- **Slice ECO on slice `567e76c`:** `make eco-slice eco-slice-views` with the `eco/eco.tcl` of `ccab126`,
+  the script as it stands, then `signoff run signoff/cde_slice_eco.toml --record` (SIGNOFF PASS) and
+  `scripts/checks/run.sh cde_slice_eco`.
+- **Release 1.0, run `e7c029e`:** `make signoff` in an empty build folder, begun on `044038f` and resumed on
   `e7c029e` (`runs/release_1_0.rst`): the slice, the top, the slice ECO and the top ECO to GDS and views
   with the flow and ECO scripts of the builds below, the hand-off set, `signoff run --release` on the four
   configurations (SIGNOFF PASS each), the project's checks on the four layouts and on their bad inputs,
   the scan shift simulations, flat timing of both steppings, and the figure sheet. Its sign-off figures
-  are those of the builds below to the last digit. The run's first start, on `a5b9efc`, whose folder was
-  lost, had found its slice, slice ECO and top DEFs byte for byte those of the builds below.
-- **Slice build `e89dbb4`:** the slice built from synthesis with the RTL of the A1 change, through the
-  repair stage and the slew stage after detailed routing (`runs/post_route_repair.rst`), then
-  `signoff run signoff/cde_slice.toml --record` (SIGNOFF PASS), `make checks-slice` and the scan shift
-  simulation of its final netlist.
-- **Top build `c2a2523`:** the top built from synthesis with the flow of commit `f0be2bd` (routing
+  are those of the top and top ECO builds below, and of the slice and slice ECO builds of `e89dbb4` and
+  `c928261`, to the last digit.
+- **Top build `c2a2523` (release 1.0):** the top built from synthesis with the flow of commit `f0be2bd` (routing
   obstructions over the slices' free margins beside the upper row, placement density 0.40, the top's own
   repair stage, 30 ps more setup uncertainty at the slices' clock pins in the flow's constraints, and
   registers moved off the tree's branch nets) on the views of the signed-off slice of `e89dbb4`, at 8
@@ -61,13 +68,7 @@ listed after it made the same figures first and are kept as their records.
   `bash scripts/flat_timing/run.sh base` and the scan shift simulation (`runs/post_route_repair.rst`,
   `runs/cde_top_clock_tree.rst`). Every stage before the slew stage is that of `f0be2bd`, whose database
   make kept, since the stages' inputs are unchanged.
-- **Slice ECO `c928261`:** `make eco-slice eco-slice-views THREADS=4` on the slice of `e89dbb4` with the
-  `eco/eco.tcl` of commit `c928261`, the script as it stands (every signal net routed again, double spacing
-  on six clock nets, a second feed for an SRAM clock rail, flavour swaps after routing), then
-  `signoff run signoff/cde_slice_eco.toml --record` (SIGNOFF PASS) and `make checks-slice-eco`
-  (`runs/cde_slice_eco.rst`). Its figures are those of the run with the script of `566670c`, to the
-  picosecond and the cell.
-- **Top ECO `ccab126`:** `make eco-top eco-top-views` (10 threads for the ECO stage, 4 after it) on the top
+- **Top ECO `ccab126` (release 1.0):** `make eco-top eco-top-views` (10 threads for the ECO stage, 4 after it) on the top
   build `c2a2523` with the views of the slice ECO `c928261`, the preparation stage and constraints of
   `f6ec661` (the ECO slice's abstract, double spacing on the north nets, 20 ps of hold uncertainty at the
   slice pins in the flow), and the `eco/eco.tcl` and `eco/register_swap.tcl` of `ccab126` (north nets held
@@ -75,15 +76,15 @@ listed after it made the same figures first and are kept as their records.
   `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF PASS), `make checks-top-eco` and
   `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The `eco/eco.tcl` of `ccab126`, run on the
   slice in a folder of its own, gives the slice ECO's DEF and netlists byte for byte.
-- **Hand-off:** the release run's `make handoff` wrote both levels of both steppings to
+- **Hand-off:** release 1.0's `make handoff` wrote both levels of both steppings to
   `build/handoff/`, with `SHA256SUMS`.
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
   (`runs/signoff_release.rst`). Rows that name it were not rerun since: the cell counts of the whole.
 
 The figure sheet `doc/figures.rst` was generated by `scripts/figures.py` from the sign-off runs and checks
-of the slice, top, slice ECO and top ECO builds above. The function rows come from `make function` at
-commit `e26c80f`, run again by the landing checks. The SRAM has a typical-only Liberty view with a 10%
-derate, so every figure that includes it is an estimate.
+of release 1.0, and has not been written for the new layout. The function rows come from `make function`,
+run again by the landing checks. The SRAM has a typical-only Liberty view with a 10% derate, so every
+figure that includes it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -91,46 +92,46 @@ derate, so every figure that includes it is an estimate.
 | Egress drain with packets waiting | 100% of cycles | 100% | bench `+test=drain` (`bench_drain_beat_pct`) |
 | Ingress to egress latency | 16 cycles, counting one cycle for each register stage | 16, with or without a channel move, every slice and channel | bench `+test=latency` (`bench_latency_cycles`) |
 | Bench runs | all pass | 16 of 16 | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 95%; slice 100% and 95% | `make function`; the slice's own draw in the release run's slice sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 95%; slice 100% and 95% | `make function`; the slice's own draw in the sign-off of slice `567e76c` |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `make function` |
 | No control output unknown after reset | none | none, each reset alone and both | `tests/four_state/run.sh` |
-| Slice setup at SS, routed | WNS at least 0 | +15.6 ps | release, slice sign-off (SIGNOFF PASS) |
-| Slice hold at SS / TT / FF, routed | WNS at least 0 | +15.2 / +10.9 / +5.4 ps | release, slice sign-off |
-| Slice routing, DRC, LVS | 0, clean | no open net and no routing marker; no DRC marker judged in 36 of 153 windows (11,850 in the 14 rules that stock blocks break too, which sign-off does not judge); LVS clean (metal and vias traced to the cells' pins) | release, slice sign-off |
-| Slice IR drop, power | 1% of the 3% per rail | 0.69% (4.86 mV) VDD, 0.91% (6.36 mV) VSS; 60.1 mW at TT | release, slice sign-off |
-| Slice data slew | 120 ps | 0 pins over at every corner; 187 pins on 45 nets over 90 ps at SS | release, slice sign-off and `data_slew` |
-| Slice clock slew at every tree pin | 90 ps at every corner and mode | 66.7 ps worst | release, slice, `clock_slew` |
-| SRAM clock lead at SS | about 40 to 60 ps (checked at 35 to 65) | 41.8 to 56.1 ps | release, slice, `sram_lead` |
-| Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.0%, 8.5% (3,450 of 40,726 cells) | release, slice, `hold_buffers`, `slvt_share` |
-| Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 166.32 x 83.16 um, 13,831 um2 | release, slice, `outline`, sign-off goals |
-| Slice cells (synthesis) | planned 26,000 | 32,697 | release, slice, sign-off `synth_cells` |
-| Slice ECO setup at SS | WNS at least 0 | +2.0 ps | release, slice ECO sign-off (SIGNOFF PASS); `runs/cde_slice_eco.rst` |
-| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +10.2 / +7.8 / +3.8 ps at SS / TT / FF | release, slice ECO sign-off |
-| Slice ECO data slew | 90 ps | 0 pins over at every corner | release, slice ECO sign-off and `data_slew` |
-| Slice ECO clock-pin slew at TT | 60 ps | 57.66 ps (`update.merged_record[149]`), with the six spaced clock nets | release, slice ECO sign-off and `clock_slew` |
-| Slice ECO changes | at most 3% of instances, no new flops | 446 by sign-off's count (372 added, 56 resized, 18 moved), 428 and 1.05% by the ECO's; frozen and equivalence pass | release, slice ECO sign-off |
-| Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | 0.69% worst rail; routing, parasitics and LVS pass; no DRC marker judged in 36 of 153 windows; hold buffers 3.99% | release, slice ECO sign-off and `hold_buffers` |
-| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift; top 2,130, 2,129, 133, all 27 chains (the six slices' and the top's three) shift | release, `scripts/scan_shift/run.sh` on the final netlists |
-| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +223.8 at FF in functional mode | release, top sign-off (SIGNOFF PASS) |
-| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | release, top sign-off |
-| Top data slew | 120 ps | 0 pins over at every corner, worst 118.1 ps at SS (`place17585/A`); 305 pins on 166 nets over 90 ps at SS | release, top sign-off and `data_slew` |
-| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | release, top sign-off and `clock_slew` |
-| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | release, top sign-off |
-| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | release, slice and top sign-off |
-| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | release, top, sign-off `synth_cells` and `placed_cells` |
+| Slice setup at SS, routed | WNS at least 0 | +4.9 ps | slice `567e76c`, sign-off (SIGNOFF PASS) |
+| Slice hold at SS / TT / FF, routed | WNS at least 0 | +18.4 / +10.1 / +4.0 ps | slice `567e76c`, sign-off |
+| Slice routing, DRC, LVS | 0, clean | no open net and no routing marker; no DRC marker judged in 36 of 153 windows (12,367 in the 14 rules that stock blocks break too, which sign-off does not judge); LVS clean (metal and vias traced to the cells' pins) | slice `567e76c`, sign-off |
+| Slice IR drop, power | 1% of the 3% per rail | 0.67% (4.66 mV) VDD, 0.98% (6.87 mV) VSS; 60.18 mW at TT | slice `567e76c`, sign-off |
+| Slice data slew | 120 ps | 0 pins over at every corner; 224 pins on 46 nets over 90 ps at SS | slice `567e76c`, sign-off and `data_slew` |
+| Slice clock slew | 90 ps at every tree pin, every corner and mode; 60 ps at register clock pins at TT | 64.2 ps worst at a tree pin at SS; 32.4 ps at clock pins at TT | slice `567e76c`, sign-off and `clock_slew` |
+| SRAM clock lead at SS | 40 to 60 ps (checked at 35 to 65) | 48.4 to 58.4 ps | slice `567e76c`, `sram_lead` |
+| Slice hold buffers, SLVT share | within 10% of cell area; at most 35% | 4.05%, 9.2% (3,795 of 41,358 cells) | slice `567e76c`, `hold_buffers`, `slvt_share` |
+| Slice utilization and outline | 48%, cells and macros over the core; 2:1; die at most 13,832 um2 | 166.32 x 83.16 um, 13,831 um2 | slice `567e76c`, `outline`, sign-off goals |
+| Slice cells (synthesis) | planned 26,000 | 32,997 | slice `567e76c`, sign-off `synth_cells` |
+| Slice ECO setup at SS | WNS at least 0 | +4.3 ps | slice ECO on slice `567e76c`, sign-off (SIGNOFF PASS) |
+| Slice ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +13.7 / +7.0 / +3.0 ps at SS / TT / FF | slice ECO on slice `567e76c`, sign-off |
+| Slice ECO data slew | 90 ps | 0 pins over at every corner; worst 89.8 ps at SS (`place9025/A`) | slice ECO on slice `567e76c`, sign-off and `data_slew` |
+| Slice ECO clock slew | as the base | 64.3 ps worst at a tree pin at SS; 32.9 ps at clock pins at TT | slice ECO on slice `567e76c`, sign-off and `clock_slew` |
+| Slice ECO changes | at most 3% of instances, no new flops | 521 by sign-off's count (437 added, 69 resized, 15 moved), 506 and 1.22% by the ECO's; frozen and equivalence pass | slice ECO on slice `567e76c`, sign-off |
+| Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | 0.67% worst rail; routing, parasitics and LVS pass; no DRC marker judged in 36 of 153 windows; hold buffers 4.07%, SLVT 9.2% | slice ECO on slice `567e76c`, sign-off, `hold_buffers`, `slvt_share` |
+| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift (slice `567e76c`); top 2,130, 2,129, 133, all 27 chains (the six slices' and the top's three) shift (release 1.0) | `scripts/scan_shift/run.sh` on the final netlists |
+| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +223.8 at FF in functional mode | release 1.0, top sign-off (SIGNOFF PASS) |
+| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | release 1.0, top sign-off |
+| Top data slew | 120 ps | 0 pins over at every corner, worst 118.1 ps at SS (`place17585/A`); 305 pins on 166 nets over 90 ps at SS | release 1.0, top sign-off and `data_slew` |
+| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | release 1.0, top sign-off and `clock_slew` |
+| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | release 1.0, top sign-off |
+| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | release 1.0, slice and top sign-off |
+| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | release 1.0, top, sign-off `synth_cells` and `placed_cells` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
-| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | release, top sign-off |
-| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | release, `scripts/flat_timing/run.sh base` |
-| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | release, `scripts/flat_timing/run.sh base` |
-| Channels between slices | at most 12 um | 11.66 um between every pair of columns | release, top, `channels` |
-| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | release, top, `hold_buffers`, `slvt_share` |
-| Top ECO setup at SS | WNS at least 0 | +21.8 ps at SS, +159.4 at TT, +230.2 at FF in functional mode | release, top ECO sign-off (SIGNOFF PASS); `runs/cde_top_eco.rst` |
-| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | release, top ECO sign-off |
-| Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | release, top ECO sign-off and `data_slew` |
-| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.3 ps at clock pins at TT; port registers at most 31.7 ps from the mean at SS | release, top ECO sign-off and `clock_slew` |
-| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved, the 30 among the resized ones), 561 distinct cells and 2.10% of 26,743; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | release, top ECO sign-off, `hold_buffers` and `slvt_share` |
-| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); macros pass; 1.16% VDD, 0.90% VSS | release, top ECO sign-off |
-| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +16.1 into them, +72.1 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +6.9 into them, +11.9 out of them, +0.9 inside the top; ports -52.0 ps at SS, reported and not judged | release, `scripts/flat_timing/run.sh eco` |
+| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | release 1.0, top sign-off |
+| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | release 1.0, `scripts/flat_timing/run.sh base` |
+| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | release 1.0, `scripts/flat_timing/run.sh base` |
+| Channels between slices | at most 12 um | 11.66 um between every pair of columns | release 1.0, top, `channels` |
+| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | release 1.0, top, `hold_buffers`, `slvt_share` |
+| Top ECO setup at SS | WNS at least 0 | +21.8 ps at SS, +159.4 at TT, +230.2 at FF in functional mode | release 1.0, top ECO sign-off (SIGNOFF PASS); `runs/cde_top_eco.rst` |
+| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | release 1.0, top ECO sign-off |
+| Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | release 1.0, top ECO sign-off and `data_slew` |
+| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.3 ps at clock pins at TT; port registers at most 31.7 ps from the mean at SS | release 1.0, top ECO sign-off and `clock_slew` |
+| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved, the 30 among the resized ones), 561 distinct cells and 2.10% of 26,743; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | release 1.0, top ECO sign-off, `hold_buffers` and `slvt_share` |
+| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); macros pass; 1.16% VDD, 0.90% VSS | release 1.0, top ECO sign-off |
+| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +16.1 into them, +72.1 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +6.9 into them, +11.9 out of them, +0.9 inside the top; ports -52.0 ps at SS, reported and not judged | release 1.0, `scripts/flat_timing/run.sh eco` |
 
 ## Layout of the repository
 
@@ -198,24 +199,24 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
-- The layout of the RTL of `0da2fd9` is not signed off. Its slice fails sign-off's clock-pin slew at TT
-  (77.9 ps against 60 at `update.merged_record[87]` and four registers beside it, 89.2 ps at SS against the
-  flow's 90), because the slew stage judges clock pins only by the SDC's 90 ps at SS. Its setup at SS is
-  +4.6 ps after the new swap stage (`runs/status_read_order.rst`). The top, both ECOs, the hand-off set of
-  the new layout and its figure sheet remain to be built and signed off, and `runs/signoff.csv` still
-  holds release 1.0's figures, so the release bars will fail until the new layout is recorded.
+- The top and the top ECO of the RTL of `0da2fd9` are not signed off. The top's repair stage of `a95e806`
+  (FastRoute's update allowed to end over capacity, register clock pins over 65 ps at SS buffered) was
+  routing when this landing was made. `runs/signoff.csv` still holds release 1.0's rows for `cde_top` and
+  `cde_top_eco`, so their record checks, and the release bars, fail until the new layout is recorded. Flat
+  timing, the hand-off set with its SDC check for the top and for stepping B, the figure sheet and a release
+  run of the new layout remain.
+- The new slice passes by thin margins: setup at SS by 4.9 ps, reached by SLVT swaps after the slew stage,
+  and its VSS drop by 0.02 points (0.98% against 1%). Its ECO passes data slew by 0.2 ps (89.8 ps at SS
+  against 90) and hold at FF by 3.0 ps.
 - The order of the dropped-read counter (0x0411) against a read one beat away has no directed test.
-
-- The figure sheet of the mended `make figures` (`36e7f52`) has not yet been written by a release run:
-  the steps again on `36e7f52` lost their folder with the machine, and the third start was stopped before
-  the top ECO's layout and sign-off. `doc/figures.rst` comes from the sign-off runs of the recorded builds.
+- The figure sheet `doc/figures.rst` is release 1.0's.
 - A release run from an empty folder takes about seven hours on this machine, one after another: the
   slice about two hours, the top two, the top ECO one and three quarters with nothing beside its router,
   the top ECO's sign-off one and a third. It outlasts a working window and has to be resumed in the same
   folder; a run that loses its folder starts over.
 
-- The top ECO's data slew passes by 0.1 ps at SS (89.9 ps against 90), its hold at FF by 0.9 ps at
-  sign-off, and flat timing of stepping B by 0.9 ps inside the top and 6.9 ps into the slices. A small
+- In release 1.0, the top ECO's data slew passes by 0.1 ps at SS (89.9 ps against 90), its hold at FF by
+  0.9 ps at sign-off, and flat timing of stepping B by 0.9 ps inside the top and 6.9 ps into the slices. A small
   change in its routes could take the slew over again. It passes because the nets to the north pins keep
   their base routes: FastRoute's layer assignment does not keep a north net on M7 over the upper row of
   slices, so a north net that the ECO changed went round the row (up to 257 um and 232.3 ps on the run of
@@ -225,13 +226,13 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
   (a view written with every derate at 1.0 is identical), so the top's flow times the slices' inputs with
   30 ps more setup uncertainty than sign-off, and the ECO's flow 10 ps more hold uncertainty. On the top
   build of `0f25cc3` a path into slice 0 read 26.2 ps worse flat than on the views. Hold into the slices
-  reads +0.6 ps flat at FF on the base.
-- The base top passes its data slew by 1.9 ps (118.1 ps at SS against 120): the repair stage routes every
+  reads +0.6 ps flat at FF on the base of release 1.0.
+- In release 1.0, the base top passes its data slew by 1.9 ps (118.1 ps at SS against 120): the repair stage routes every
   net again after its repair, and its last misses are taken by flavour swaps after routing, not by the
   repair. The north nets lie on neighbouring M7 tracks over the upper row in the base; driving them with
   BUFx12f held FastRoute's incremental route for over an hour, and that run was stopped
   (`runs/post_route_repair.rst`).
-- The slice ECO passes with +2.0 ps of setup at SS, reached by flavour swaps after routing. Its clock nets
+- The slice ECO's setup at SS is reached by flavour swaps after routing. Its clock nets
   that come near the clock-pin slew bar are routed with double spacing; sign-off holds them to the ordinary
   spacing only, so the wider spacing is the router's and not a checked bar.
 - A detailed route over kept wires diverges when the changes reach many routing windows (the top's repair,
