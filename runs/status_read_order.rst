@@ -231,3 +231,37 @@ levels, faults and record had nothing to judge), with the same slack, data slew 
 90 (``place9025/A``), clock-pin slew 32.9 ps at TT, 521 cells changed by sign-off's count (437 added, 69
 resized, 15 moved), frozen and equivalence passed, IR drop 0.67% on the worst rail and 60.20 mW at TT.
 ``scripts/checks/run.sh cde_slice_eco`` passed all seven checks, the SRAM leads at 48.7 to 59.2 ps.
+
+Top
+---
+
+The top was built from synthesis at 8 threads on the views of the slice of ``567e76c``. Its repair stage
+stopped at FastRoute's incremental end with ``GRT-0232`` (routing congestion too high) after changing 2,603
+nets. The route stage had left CUGR's guides with 1,247 of wire overflow, about as on the earlier builds
+(1,180 to 1,250), and 2 router violations. The routed top also had two registers of ``merge.column[2]`` at
+94 ps of clock slew at SS, at the far end of a BUFx16f leaf net whose other five loads were under 65 ps.
+
+Commit ``a95e806`` lets the update end over capacity, leaving the judgement to the detailed route that
+follows, and buffers register clock pins over 65 ps at SS in the repair stage as the slice's slew stage
+does. From the routed database again, the stage put one buffer on the two clock pins, changed 2,605 nets,
+and the detailed route went from 6,629 violations after its first pass to 0. The final stage's own report
+at SS and FF:
+
+==========================================  ==============================================================
+Figure                                      Value
+==========================================  ==============================================================
+Setup WNS at SS / FF                        +16.5 / +213.1 ps (flow constraints)
+Hold WNS at SS / FF                         +17.4 / +5.6 ps, no endpoint under 5 ps
+Worst clock slew                            75.3 ps at ``clkbuf_4_5_0_merge.header_clk/A`` at SS
+Pins over 120 ps at SS                      11
+==========================================  ==============================================================
+
+The eleven pins lie on six nets: five north inputs (``in_data[23]``, ``[96]``, ``[98]``, ``[102]`` and
+``[113]``, from their ports to a hold buffer or a wire buffer of the repair) and the output ``eg_data[41]``,
+with up to 448 ps at ``hold28321/A`` on ``in_data[102]``, whose extraction holds 51 fF. The slew stage's
+SLVT swaps took three drivers and left these. The cause was not read further before this record was
+written: the routes of these nets and the place of their new buffers remain to be looked at. The ECO of
+release 1.0 met the same kind of net (repeaters on north inputs legalized into the spine and routed round
+the upper row, ``runs/cde_top_eco.rst``), and holds the north nets through its repair for that reason;
+the base top's repair stage does not. The top was not run through sign-off, since its electrical check
+would fail on these pins.

@@ -33,9 +33,10 @@ therefore laid out and signed off again:
 
 - the slice of `567e76c` and its ECO gave SIGNOFF PASS, with their figures in `runs/signoff.csv`, and the
   project's checks and the slice's scan shift simulation pass on them;
-- the top of the new RTL is built on the views of that slice; its repair stage of `a95e806` was running
-  when this landing was made, so the top has no sign-off yet, and the top ECO, flat timing, the hand-off
-  set and the figure sheet of the new layout remain to be made.
+- the top of the new RTL, built on the views of that slice with the repair stage of `a95e806`, is routed
+  with 0 router violations, but eleven pins on six north nets read over the 120 ps data slew limit, so it
+  has not been run through sign-off; the top ECO, flat timing, the hand-off set and the figure sheet of the
+  new layout remain to be made.
 
 ## Targets and results
 
@@ -199,12 +200,16 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
-- The top and the top ECO of the RTL of `0da2fd9` are not signed off. The top's repair stage of `a95e806`
-  (FastRoute's update allowed to end over capacity, register clock pins over 65 ps at SS buffered) was
-  routing when this landing was made. `runs/signoff.csv` still holds release 1.0's rows for `cde_top` and
-  `cde_top_eco`, so their record checks, and the release bars, fail until the new layout is recorded. Flat
-  timing, the hand-off set with its SDC check for the top and for stepping B, the figure sheet and a release
-  run of the new layout remain.
+- The top and the top ECO of the RTL of `0da2fd9` are not signed off. The top of `a95e806` is built to GDS
+  and views (setup +16.5 ps at SS and hold +5.6 ps at FF in the flow's own report, 0 router violations),
+  but eleven pins on six north nets read over the 120 ps data slew limit at SS, up to 448 ps at
+  `hold28321/A` on `in_data[102]`: five inputs from their ports to a buffer of the repair stage, and the
+  output `eg_data[41]` (`runs/status_read_order.rst`). Their routes have not been read yet; the base top's
+  repair stage does not hold the north nets as the ECO does. The top was therefore not run through
+  sign-off. `runs/signoff.csv` still holds release 1.0's rows for `cde_top` and `cde_top_eco`, so their
+  record checks, and the release bars, fail until the new layout is recorded. The top ECO, flat timing,
+  the hand-off set with its SDC check for the top and for stepping B, the figure sheet and a release run of
+  the new layout remain.
 - The new slice passes by thin margins: setup at SS by 4.9 ps, reached by SLVT swaps after the slew stage,
   and its VSS drop by 0.02 points (0.98% against 1%). Its ECO passes data slew by 0.2 ps (89.8 ps at SS
   against 90) and hold at FF by 3.0 ps.
