@@ -259,9 +259,12 @@ Pins over 120 ps at SS                      11
 The eleven pins lie on six nets: five north inputs (``in_data[23]``, ``[96]``, ``[98]``, ``[102]`` and
 ``[113]``, from their ports to a hold buffer or a wire buffer of the repair) and the output ``eg_data[41]``,
 with up to 448 ps at ``hold28321/A`` on ``in_data[102]``, whose extraction holds 51 fF. The slew stage's
-SLVT swaps took three drivers and left these. The cause was not read further before this record was
-written: the routes of these nets and the place of their new buffers remain to be looked at. The ECO of
-release 1.0 met the same kind of net (repeaters on north inputs legalized into the spine and routed round
-the upper row, ``runs/cde_top_eco.rst``), and holds the north nets through its repair for that reason;
-the base top's repair stage does not. The top was not run through sign-off, since its electrical check
+SLVT swaps took three drivers and left these. On the final database each input's pin stands on the north
+edge (y = 262.8 um) and its first cell, a hold or wire buffer that the repair put on the port net, about
+86 um south in the spine (y = 177 um), over the upper row of slices; an M7 run of that length held 16 to
+23 fF on the builds of release 1.0, so these nets, with 37 to 51 fF, likely leave the straight path. Their
+routes were not drawn out before this record was written. The port nets changed when the repair added the
+buffers, so they took FastRoute's guides, whose layer assignment does not keep a north net on M7 over the
+upper row (``cde_top_global_route.rst``); the ECO of release 1.0 holds the north nets through its repair for
+this reason (``runs/cde_top_eco.rst``), and the base top's repair stage does not. The top was not run through sign-off, since its electrical check
 would fail on these pins.

@@ -204,8 +204,10 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
   and views (setup +16.5 ps at SS and hold +5.6 ps at FF in the flow's own report, 0 router violations),
   but eleven pins on six north nets read over the 120 ps data slew limit at SS, up to 448 ps at
   `hold28321/A` on `in_data[102]`: five inputs from their ports to a buffer of the repair stage, and the
-  output `eg_data[41]` (`runs/status_read_order.rst`). Their routes have not been read yet; the base top's
-  repair stage does not hold the north nets as the ECO does. The top was therefore not run through
+  output `eg_data[41]` (`runs/status_read_order.rst`). The repair's buffers on these port nets gave them
+  FastRoute's guides, whose layer assignment does not keep a north net on M7 over the upper row, and the
+  base top's repair stage does not hold the north nets as the ECO does. That is the likely cause; their
+  routes have not been drawn out yet. The top was therefore not run through
   sign-off. `runs/signoff.csv` still holds release 1.0's rows for `cde_top` and `cde_top_eco`, so their
   record checks, and the release bars, fail until the new layout is recorded. The top ECO, flat timing,
   the hand-off set with its SDC check for the top and for stepping B, the figure sheet and a release run of
