@@ -28,11 +28,11 @@ slice's updates-accepted counter one cycle after an update returned the count wi
 interval register returned the value of a configuration write accepted one cycle after the read. It also
 writes each hand-off SDC from its mode file alone; before, the flow's own multicycles and slice-pin
 uncertainties reached the delivered files. `+test=status` now opens with directed reads that fail on the
-old RTL and pass on the new one (`runs/status_read_order.rst`). Both levels and both steppings are
-therefore laid out and signed off again:
+old RTL and pass on the new one (`runs/status_read_order.rst`). Both levels and both steppings must
+therefore be laid out and signed off again. So far:
 
-- the slice of `567e76c` and its ECO gave SIGNOFF PASS, with their figures in `runs/signoff.csv`, and the
-  project's checks and the slice's scan shift simulation pass on them;
+- the slice of `567e76c` and its ECO gave SIGNOFF PASS, with their figures in `runs/signoff.csv`; the
+  project's checks pass on both, and the scan shift simulation on the slice;
 - the top of the new RTL, built on the views of that slice with the repair stage of `a95e806`, is routed
   with 0 router violations, but eleven pins on six north nets read over the 120 ps data slew limit, so it
   has not been run through sign-off; the top ECO, flat timing, the hand-off set and the figure sheet of the
