@@ -645,10 +645,11 @@ beats one per cycle while egress FIFO credit lasts. After a reset the last grant
 ``N_SLICES`` - 1, so the first search starts at slice 0. Credit is the FIFO's free entries less
 the pops and replies in flight.
 
-When every descriptor queue is empty, the arbiter grants an ``out_close`` pulse in its own cycle,
-so a lone packet is popped on the next edge without passing through a queue. Several pulses in
-one such cycle are granted by fixed priority, lowest slice first. The others are stored in their
-queues and then served round robin, so no slice starves.
+When every descriptor queue is empty, the arbiter is between packets, no reply waits and there
+is credit, the arbiter grants an ``out_close`` pulse in its own cycle, so a lone packet is popped
+on the next edge without passing through a queue. Otherwise the pulse is stored in its slice's
+queue. Several pulses in one such cycle are granted by fixed priority, lowest slice first. The
+others are stored in their queues and then served round robin, so no slice starves.
 
 A popped beat takes four edges to reach the FIFO: the slice's pop register, its beat output
 register, the column merge register and the FIFO write. A slice drives zero on its beat outputs
@@ -685,7 +686,8 @@ whose increments lag acceptance by two edges. Either way the read sees every ear
 later one.
 
 The reply queue has four entries, and a read takes its entry when it is accepted, so reads still
-in flight count. Whether the queue is full is judged on the count before the edge. ``in_ready``
+in flight count. Whether the queue is full is judged on the count left after the read's
+acceptance edge, so a reply that leaves on that edge makes room. ``in_ready``
 must never fall, so a read that finds the queue full is dropped and counted in a sticky counter
 instead, and it sends no ``cfg_*`` read to a slice.
 
