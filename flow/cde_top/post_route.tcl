@@ -51,6 +51,32 @@ set ::env(REPORT_DIR) $report_dir/before
 source flow/scripts/tree_reports.tcl
 set ::env(REPORT_DIR) $report_dir
 
+# Nets to north pins
+# A net to a pin on the north edge crosses the upper row of slices on M7 for about 86 um, and only CUGR, routing
+# the net as a whole, gives it that layer. A net that the repair changes gets FastRoute's guides instead. On
+# the top of commit a95e806 the repair put a hold buffer or a repeater on five north inputs and sized one
+# north output's driver, and the detailed router took those six nets round the upper row: 140 to 448 ps of
+# slew at SS against 120. These nets and the cells on them are held through the repair, so that they keep
+# CUGR's guides. Hold on a north input is then mended after the input's first cell, in the spine.
+set held {}
+set die_top [[$block getDieArea] yMax]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMax] < $die_top} {
+    continue
+  }
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend held [$iterm getInst]
+    }
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+puts "Nets to north pins and their cells held through the repair: [llength $held]"
+
 # Repair
 # CUGR has no incremental mode. FastRoute starts from the guides that CUGR wrote and follows the repair's
 # changes, so that only the changed nets get new guides and every other net keeps its own.
@@ -60,6 +86,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # Register clock pins
 # repair_design leaves clock nets alone, and sign-off holds register clock pins to 60 ps at TT. On the routed
