@@ -58,6 +58,7 @@ set ::env(REPORT_DIR) $report_dir
 # north output's driver, and the detailed router took those six nets round the upper row: 140 to 448 ps of
 # slew at SS against 120. These nets and the cells on them are held through the repair, so that they keep
 # CUGR's guides. Hold on a north input is then mended after the input's first cell, in the spine.
+set north_nets {}
 set held {}
 set die_top [[$block getDieArea] yMax]
 foreach bterm [$block getBTerms] {
@@ -65,6 +66,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMax] < $die_top} {
     continue
   }
+  lappend north_nets $net
   lappend held $net
   foreach iterm [$net getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -167,6 +169,91 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 puts "Routing obstructions removed: [llength $obstructions]"
+
+# Straight guides for the north nets
+# CUGR too took four north nets of the top of commit 0911db9 round the upper row, though the M7 columns above
+# their pins were free: eg_data[41] ran 125 um west along the north edge on M6, down the die's west margin and
+# back east on M4 to its driver beside the pin's column, and in_data[23] went 142 um east and back, with 462 and
+# 535 ps of slew at SS at their cell pins. A north net whose guides leave the span of its pins by more than two gcells
+# gets the guides of a straight run: M7 down the pin's column to the row of its one cell pin, M6 across to
+# that pin's column, and the via stack down to it.
+proc gcell_index {grid value} {
+  set index 0
+  for {set i 0} {$i < [llength $grid]} {incr i} {
+    if {[lindex $grid $i] <= $value} { set index $i } else { break }
+  }
+  return $index
+}
+proc straighten_north_nets {block nets} {
+  set gcells [$block getGCellGrid]
+  set grid_x [$gcells getGridX]
+  set grid_y [$gcells getGridY]
+  set die [$block getDieArea]
+  lappend grid_x [$die xMax]
+  lappend grid_y [$die yMax]
+  set tech [ord::get_db_tech]
+  set straightened {}
+  foreach net $nets {
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set pin [[lindex $bterms 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set xs [list $pin_x]
+    set low_y $pin_y
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      set low_y [expr {min($low_y, $y)}]
+    }
+    # The window: two gcells either side of the pins' span, and two below the lowest cell pin
+    set margin [expr {2 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+    set x_low [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+    set x_high [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+    set y_low [expr {$low_y - $margin}]
+    set outside 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box xMin] < $x_low || [$box xMax] > $x_high || [$box yMin] < $y_low} {
+        set outside 1
+      }
+    }
+    if {!$outside} {
+      continue
+    }
+    if {[llength $iterms] != 1 || [llength $bterms] != 1} {
+      error "north net [$net getName] leaves its column and has [llength $iterms] cell pins"
+    }
+    lassign [[lindex $iterms 0] getAvgXY] ok sink_x sink_y
+    set pin_column [gcell_index $grid_x $pin_x]
+    set sink_column [gcell_index $grid_x $sink_x]
+    set sink_row [gcell_index $grid_y $sink_y]
+    set pin_row [gcell_index $grid_y $pin_y]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set cell_box [odb::new_Rect [lindex $grid_x $sink_column] [lindex $grid_y $sink_row] \
+      [lindex $grid_x [expr {$sink_column + 1}]] [lindex $grid_y [expr {$sink_row + 1}]]]
+    foreach {layer above} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] $cell_box 0
+    }
+    set x0 [lindex $grid_x [expr {min($pin_column, $sink_column)}]]
+    set x1 [lindex $grid_x [expr {max($pin_column, $sink_column) + 1}]]
+    set y0 [lindex $grid_y $sink_row]
+    set y1 [lindex $grid_y [expr {$sink_row + 1}]]
+    odb::dbGuide_create $net [$tech findLayer M6] [$tech findLayer M6] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    set column_x0 [lindex $grid_x $pin_column]
+    set column_x1 [lindex $grid_x [expr {$pin_column + 1}]]
+    odb::dbGuide_create $net [$tech findLayer M6] [$tech findLayer M7] \
+      [odb::new_Rect $column_x0 $y0 $column_x1 $y1] 0
+    odb::dbGuide_create $net [$tech findLayer M7] [$tech findLayer M7] \
+      [odb::new_Rect $column_x0 $y0 $column_x1 [lindex $grid_y [expr {$pin_row + 1}]]] 0
+    lappend straightened [$net getName]
+  }
+  return $straightened
+}
+set straightened [straighten_north_nets $block $north_nets]
+puts "North nets given straight guides: [llength $straightened] ([join $straightened {, }])"
 
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
