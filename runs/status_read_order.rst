@@ -257,14 +257,49 @@ Pins over 120 ps at SS                      11
 ==========================================  ==============================================================
 
 The eleven pins lie on six nets: five north inputs (``in_data[23]``, ``[96]``, ``[98]``, ``[102]`` and
-``[113]``, from their ports to a hold buffer or a wire buffer of the repair) and the output ``eg_data[41]``,
-with up to 448 ps at ``hold28321/A`` on ``in_data[102]``, whose extraction holds 51 fF. The slew stage's
-SLVT swaps took three drivers and left these. On the final database each input's pin stands on the north
-edge (y = 262.8 um) and its first cell, a hold or wire buffer that the repair put on the port net, about
-86 um south in the spine (y = 177 um), over the upper row of slices; an M7 run of that length held 16 to
-23 fF on the builds of release 1.0, so these nets, with 37 to 51 fF, likely leave the straight path. Their
-routes were not drawn out before this record was written. The port nets changed when the repair added the
-buffers, so they took FastRoute's guides, whose layer assignment does not keep a north net on M7 over the
-upper row (``cde_top_global_route.rst``); the ECO of release 1.0 holds the north nets through its repair for
-this reason (``runs/cde_top_eco.rst``), and the base top's repair stage does not. The top was not run through sign-off, since its electrical check
-would fail on these pins.
+``[113]``) and the output ``eg_data[41]``, with up to 448 ps at ``hold28321/A`` on ``in_data[102]``. The
+top was not run through sign-off, since its electrical check would fail on these pins.
+
+Nets to north pins
+------------------
+
+The databases of that build show two causes.
+
+- The repair changed four of the input nets (``in_data[102]``, for one, went to a new hold buffer
+  ``hold28321`` beside the route stage's ``hold24189``, about 86 um south of the pin in the spine) and
+  sized ``eg_data[41]``'s driver from BUFx4 to BUFx6f. Changed nets take FastRoute's guides, whose layer
+  assignment does not keep a north net on M7 over the upper row (*cde_top global route*); the ECO of
+  release 1.0 holds the north nets through its repair for this reason (*cde_top stepping B ECO*).
+- ``in_data[23]`` and ``eg_data[41]`` were already round the upper row in the route stage's database, on
+  CUGR's own guides: ``eg_data[41]`` ran 125 um west on M6 along the north edge, down the die's west
+  margin on M7 and back east on M4 to its driver, which stands under its pin; ``in_data[23]`` went 142 um
+  east on M4 and back. No power strap and no other net's guide takes the M7 columns above their pins over
+  the upper row. ``eg_bytes[2]`` and ``eg_bytes[5]`` were the only other north nets whose guides leave the
+  span of their pins by more than two gcells.
+
+Commit ``0911db9`` holds the nets to north pins and the cells on them (909 objects) through the top's
+repair, as the ECO does. From the same routed database, the repair again added 748 repeaters and 479 hold
+buffers and changed 2,601 nets, and the detailed route ended with 0 violations; three pins stayed over
+120 ps at SS, on the two nets that CUGR had taken round: 535 ps at ``hold26220/A`` (``in_data[23]``) and
+462 ps at ``eg_data[41]``.
+
+Commit ``cec0fbf`` gives each north net whose guides leave that span the guides of a straight run before
+the repair stage's detailed route: M7 down the pin's column to the row of its one cell pin, M6 across to
+that pin's column, and the via stack down to it. It took the four nets above. From the same routed
+database again, at 8 threads:
+
+==========================================  ==============================================================
+Figure                                      Value
+==========================================  ==============================================================
+Detailed route violations after the repair  0
+Setup WNS at SS / FF                        +16.8 / +237.2 ps (flow constraints, final stage)
+Hold WNS at SS / FF                         +16.3 / +6.0 ps
+Pins over 120 ps at SS                      0; worst 118.1 ps at ``place16166/A``; 246 pins on 144 nets
+                                            over 90 ps
+Worst clock slew                            73.5 ps at ``clkbuf_4_5_0_merge.header_clk/A`` at SS
+Hold buffers, SLVT share                    8.26% of standard-cell area, 12.1% of cells
+Scan chains                                 2,146, 2,145 and 133 flops; all 27 chains of the top and its
+                                            six slices shift in the simulation of the final netlists
+==========================================  ==============================================================
+
+``scripts/checks/run.sh cde_top`` passed its seven checks on this layout.
