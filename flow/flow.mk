@@ -288,11 +288,15 @@ $(TOP)/repaired.odb: $(TOP)/route.odb $(TOP)/repaired.stamp
 	$(call stage,flow/cde_top/post_route.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) $(TOP_REPAIR) \
 	  REPORT_DIR=$(TOP)/reports/repaired)
 
-# Slew misses on the repair stage's routes, by flavour swaps
+# Slew misses on the repair stage's routes, and port registers far from their mean clock arrival, by flavour
+# swaps. The band is in ps at SS, against sign-off's 47.15 at every corner: sign-off's own extraction and set of
+# port registers read the spread of the top of cec0fbf about a third wider than the stage does.
+TOP_SLEW = PORT_SKEW_BAND=25
+$(TOP)/slew.stamp: STAMP_SETTINGS = $(TOP_SLEW)
 $(TOP)/slew.stamp: flow/cde_top/slew_swap.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/slew.odb: $(TOP)/repaired.odb $(TOP)/slew.stamp
-	$(call stage,flow/cde_top/slew_swap.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) REPORT_DIR=$(TOP)/reports/slew)
+	$(call stage,flow/cde_top/slew_swap.tcl,$<,$@,$(TOP_SDC),$(TOP_VIEWS) $(TOP_SLEW) REPORT_DIR=$(TOP)/reports/slew)
 
 $(TOP)/final.stamp: flow/scripts/final.tcl $(TREE_REPORTS) $(STAGE_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
