@@ -76,26 +76,28 @@ cde_top,bench_cycles,5512
 cde_top,bench_drain_beat_pct,100
 cde_top,bench_latency_cycles,16
 cde_top,bench_move_publish_cycles,18
+cde_top,bench_status_order_replies,44
+cde_top,bench_status_order_timed_beats,104
 cde_top,bench_status_reads_dropped,20
 cde_top,bench_status_replies_kept,12
 cde_top,bench_stream_publish_cycles,19
 cde_top,bench_workload_cycles,5029
 cde_top,bench_workload_end_ns,5003.7
 cde_top,bench_workload_start_ns,256.3
-cde_top,cell_area_um2,3834.73
+cde_top,cell_area_um2,3868.98
 cde_top,core_area_um2,136618
 cde_top,die_area_um2,138317
 cde_top,excepted_endpoints,380
 cde_top,exceptions,16
-cde_top,hold_slack_ns,0.002006
+cde_top,hold_slack_ns,0.006599
 cde_top,max_delays_ns,14.143
 cde_top,multicycles,19
 cde_top,period_ns,0.943
-cde_top,power_mw,370.672
-cde_top,setup_slack_ns,0.020077
-cde_top,synth_cells,12773
-cde_top,timed_endpoints,19676
-cde_top,wire_length_um,504054
+cde_top,power_mw,371.09
+cde_top,setup_slack_ns,0.026495
+cde_top,synth_cells,12928
+cde_top,timed_endpoints,19804
+cde_top,wire_length_um,508382
 cde_top_eco,bench_accept_pct,100
 cde_top_eco,bench_alternating_beat_pct,100
 cde_top_eco,bench_burst_delay_many,162
