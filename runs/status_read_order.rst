@@ -303,3 +303,46 @@ Scan chains                                 2,146, 2,145 and 133 flops; all 27 c
 ==========================================  ==============================================================
 
 ``scripts/checks/run.sh cde_top`` passed its seven checks on this layout.
+
+Top sign-off and port skew
+--------------------------
+
+``signoff run signoff/cde_top.toml --record`` on that top gave SIGNOFF FAIL on one item of 29: port skew at
+SS, 54.6 ps (at most 47.15), ``egress.eg_data[213]`` early of the mean of 405 port registers, 26 of them
+over. Read at SS on the final database, the egress head tree's leaves ran from 391 to 452 ps: two leaves
+hang straight under level-two buffers, and repair's repeaters on two long branches delay the others,
+while the ingress registers sit near 455 ps.
+
+Commit ``4743ddf`` adds to the top's slew stage flavour swaps of the tree's buffers, one step slower on the
+path of the earliest port register, until its set of port registers (reached from a port through buffers
+alone) lies within 25 ps of their mean at SS, keeping setup at SS and hold at FF at their floors. From the
+repaired database again, the stage swapped 21 buffers (13 leaves, four level-two buffers, two level-one
+buffers and the tree's first buffer) to RVT and left that set from -24.9 to +27.2 ps about its mean.
+
+=============================================  =========================================================
+Figure (sign-off of the top of ``4743ddf``)    Value
+=============================================  =========================================================
+Verdict                                        SIGNOFF PASS, 29 checks passed (``--record``)
+Setup WNS at SS / TT / FF                      +26.5 / +162.4 / +236.8 ps
+Hold WNS at SS / TT / FF                       +16.3 / +13.0 / +6.6 ps
+Port skew at SS / TT / FF                      43.6 / 34.9 / 30.5 ps against 47.15, at
+                                               ``egress.read_pointer[6]`` (late)
+Clock-pin slew at TT                           50.5 ps against 60
+Data slew                                      0 pins over; worst 118.1 ps at SS (``place16166/A``)
+IR drop                                        1.16% VDD, 0.90% VSS against 2%
+DRC                                            no judged marker in 287 of 1,431 windows
+Power at TT                                    371.1 mW
+Cells                                          12,928 synthesized, 27,206 in the final layout
+=============================================  =========================================================
+
+``scripts/checks/run.sh cde_top`` (seven checks) and the scan shift simulation (27 chains) passed again on
+this layout. Flat timing of the base was not run.
+
+Top ECO
+-------
+
+``make eco-top eco-top-views`` on the top of ``4743ddf``, with the slice ECO of the slice of ``567e76c`` and
+the ECO scripts as they stand, built the stepping-B top to GDS and views: 394 cells changed, 1.45% of the
+base's. Its own final report misses three targets: setup +1.1 ps at SS, hold -6.1 ps at FF on two
+endpoints, and 11 pins on 3 nets over the 90 ps data slew limit at SS (worst 99.5 ps at ``place19729/A``).
+It was not run through sign-off, and the causes have not been read.

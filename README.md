@@ -16,8 +16,9 @@ merges their output onto egress with a sequence number for each channel.
 `final.odb`). Six slices stand in two rows facing the routed spine, and the rulers on the north edge mark
 the egress, ingress and time-of-day pins, with their spans in microns.*
 
-**Status at this landing: the RTL has changed since release 1.0. The slice and the slice ECO of the new
-RTL are signed off; the top, the top ECO and the release run of the new RTL are not done.** Release 1.0, at
+**Status at this landing: the RTL has changed since release 1.0. The slice, the slice ECO and the top of
+the new RTL are signed off; the top ECO of the new layout misses its targets, and the release run of the
+new RTL is not done.** Release 1.0, at
 commit `e7c029e`, is the last release: one `make signoff` from an empty build folder that gave SIGNOFF PASS
 with the release bars on `cde_slice`, `cde_top`, `cde_slice_eco` and `cde_top_eco`
 (`runs/release_1_0.rst`). Its layout was built from the RTL before commit `0da2fd9`, and the rows of the
@@ -33,10 +34,16 @@ therefore be laid out and signed off again. So far:
 
 - the slice of `567e76c` and its ECO gave SIGNOFF PASS, with their figures in `runs/signoff.csv`; the
   project's checks pass on both, and the scan shift simulation on the slice;
-- the top of the new RTL, built on the views of that slice with the repair stage of `a95e806`, is routed
-  with 0 router violations, but eleven pins on six north nets read over the 120 ps data slew limit, so it
-  has not been run through sign-off; the top ECO, flat timing, the hand-off set and the figure sheet of the
-  new layout remain to be made.
+- the top of the new RTL, built on the views of that slice with the repair stage of `cec0fbf` (the nets to
+  north pins held through the repair, and straight guides for the four north nets that CUGR had taken
+  round the upper row) and the slew stage of `4743ddf` (21 clock tree buffers one flavour slower, which
+  bring the port registers near their mean clock arrival), gave SIGNOFF PASS with `--record`; the
+  project's checks and the scan shift simulation pass on it (`runs/status_read_order.rst`);
+- the top ECO on that top (`make eco-top eco-top-views`, `eco/eco.tcl` as it stands) is built to GDS and
+  views, but its own final report misses three targets: setup +1.1 ps at SS, hold -6.1 ps at FF on two
+  endpoints, and 11 pins on 3 nets over the 90 ps data slew limit at SS (worst 99.5 ps at
+  `place19729/A`); it has not been run through sign-off. Flat timing, the hand-off set with its SDC check
+  for the top and stepping B, the figure sheet and the release run of the new layout remain.
 
 ## Targets and results
 
@@ -50,6 +57,11 @@ before `0da2fd9`; the runs listed after it made the same figures first and are k
   signoff/cde_slice.toml --record` (SIGNOFF PASS), `scripts/checks/run.sh cde_slice` and the scan shift
   simulation of its final netlist (`runs/status_read_order.rst`). The stages before the slew stage were
   built on `0da2fd9` and kept by make, since their inputs did not change.
+- **Top `4743ddf`:** the top of the RTL of `0da2fd9`, built from synthesis at 8 threads on the views of
+  slice `567e76c` through the route stage, then the repair stage of `cec0fbf` and the slew stage of
+  `4743ddf`; then `signoff run signoff/cde_top.toml --record` (SIGNOFF PASS), `scripts/checks/run.sh
+  cde_top` and the scan shift simulation of the final netlists (`runs/status_read_order.rst`). The stages
+  before the repair stage were built on `a95e806` and kept by make, since their inputs did not change.
 - **Slice ECO on slice `567e76c`:** `make eco-slice eco-slice-views` with the `eco/eco.tcl` of `ccab126`,
   the script as it stands, then `signoff run signoff/cde_slice_eco.toml --record` (SIGNOFF PASS) and
   `scripts/checks/run.sh cde_slice_eco`.
@@ -112,20 +124,20 @@ figure that includes it is an estimate.
 | Slice ECO clock slew | as the base | 64.3 ps worst at a tree pin at SS; 32.9 ps at clock pins at TT | slice ECO on slice `567e76c`, sign-off and `clock_slew` |
 | Slice ECO changes | at most 3% of instances, no new flops | 521 by sign-off's count (437 added, 69 resized, 15 moved), 506 and 1.22% by the ECO's; frozen and equivalence pass | slice ECO on slice `567e76c`, sign-off |
 | Slice ECO IR drop, routing, DRC, LVS | 1% per rail; clean | 0.67% worst rail; routing, parasitics and LVS pass; no DRC marker judged in 36 of 153 windows; hold buffers 4.07%, SLVT 9.2% | slice ECO on slice `567e76c`, sign-off, `hold_buffers`, `slvt_share` |
-| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift (slice `567e76c`); top 2,130, 2,129, 133, all 27 chains (the six slices' and the top's three) shift (release 1.0) | `scripts/scan_shift/run.sh` on the final netlists |
-| Top setup, routed | WNS at least 0 at every corner and mode | +20.1 ps at SS, +151.2 at TT, +223.8 at FF in functional mode | release 1.0, top sign-off (SIGNOFF PASS) |
-| Top hold at SS / TT / FF, routed | WNS at least 0 | +18.2 / +11.6 / +2.0 ps; 8 endpoints under 5 ps in the final stage's report | release 1.0, top sign-off |
-| Top data slew | 120 ps | 0 pins over at every corner, worst 118.1 ps at SS (`place17585/A`); 305 pins on 166 nets over 90 ps at SS | release 1.0, top sign-off and `data_slew` |
-| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within the skew bound | 64.4 ps worst at SS; 38.2 ps at clock pins at TT; port registers at most 32.6 ps from the mean at SS against 47.15 | release 1.0, top sign-off and `clock_slew` |
-| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,126 in the 16 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | release 1.0, top sign-off |
-| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.69% VDD and 0.91% VSS; top 1.16% VDD and 0.90% VSS, with each slice drawing the 60.15 mW of its own run | release 1.0, slice and top sign-off |
-| Top cells | about 14,000 | 12,773 synthesized, 26,743 in the final layout | release 1.0, top, sign-off `synth_cells` and `placed_cells` |
+| Scan chains | at most 2,500 flops, every chain shifts | slice 1,374, 1,374, 1,374, 1,371, all four shift (slice `567e76c`); top 2,146, 2,145, 133, all 27 chains (the six slices' and the top's three) shift (top `4743ddf`) | `scripts/scan_shift/run.sh` on the final netlists |
+| Top setup, routed | WNS at least 0 at every corner and mode | +26.5 ps at SS, +162.4 at TT, +236.8 at FF in functional mode | top `4743ddf`, sign-off (SIGNOFF PASS) |
+| Top hold at SS / TT / FF, routed | WNS at least 0 | +16.3 / +13.0 / +6.6 ps | top `4743ddf`, sign-off |
+| Top data slew | 120 ps | 0 pins over at every corner, worst 118.1 ps at SS (`place16166/A`); 246 pins on 144 nets over 90 ps at SS | top `4743ddf`, sign-off and `data_slew` |
+| Top clock slew and skew | 90 ps at every tree pin, 60 ps at clock pins at TT; port registers within 47.15 ps of their mean | 73.5 ps worst at a tree pin at SS; 50.5 ps at clock pins at TT; port registers at most 43.6 ps from the mean at SS (`egress.read_pointer[6]`), 34.9 at TT, 30.5 at FF | top `4743ddf`, sign-off and `clock_slew` |
+| Top router violations, DRC, LVS | 0, clean | routing passes; no DRC marker judged in 287 of 1,431 windows (283,764 in the 17 rules that stock blocks break too, which sign-off does not judge); LVS clean, the slices traced to their pins; macros and levels pass | top `4743ddf`, sign-off |
+| IR drop per rail | 3% shared, slice 1% and top 2% | slice 0.67% VDD and 0.98% VSS; top 1.16% VDD and 0.90% VSS | slice `567e76c` and top `4743ddf`, sign-off |
+| Top cells | about 14,000 | 12,928 synthesized, 27,206 in the final layout | top `4743ddf`, sign-off `synth_cells` and `placed_cells` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
-| Top power | none set | 370.7 mW at TT, with 60.15 mW for each slice from its own run | release 1.0, top sign-off |
+| Top power | none set | 371.1 mW at TT | top `4743ddf`, sign-off |
 | Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | release 1.0, `scripts/flat_timing/run.sh base` |
 | Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | release 1.0, `scripts/flat_timing/run.sh base` |
-| Channels between slices | at most 12 um | 11.66 um between every pair of columns | release 1.0, top, `channels` |
-| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 7.20%, 5.2% | release 1.0, top, `hold_buffers`, `slvt_share` |
+| Channels between slices | at most 12 um | 11.66 um between every pair of columns | top `4743ddf`, `channels` |
+| Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 8.26%, 12.1% | top `4743ddf`, `hold_buffers`, `slvt_share` |
 | Top ECO setup at SS | WNS at least 0 | +21.8 ps at SS, +159.4 at TT, +230.2 at FF in functional mode | release 1.0, top ECO sign-off (SIGNOFF PASS); `runs/cde_top_eco.rst` |
 | Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | release 1.0, top ECO sign-off |
 | Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | release 1.0, top ECO sign-off and `data_slew` |
@@ -200,18 +212,17 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
-- The top and the top ECO of the RTL of `0da2fd9` are not signed off. The top of `a95e806` is built to GDS
-  and views (setup +16.5 ps at SS and hold +5.6 ps at FF in the flow's own report, 0 router violations),
-  but eleven pins on six north nets read over the 120 ps data slew limit at SS, up to 448 ps at
-  `hold28321/A` on `in_data[102]`: five inputs from their ports to a buffer of the repair stage, and the
-  output `eg_data[41]` (`runs/status_read_order.rst`). The repair's buffers on these port nets gave them
-  FastRoute's guides, whose layer assignment does not keep a north net on M7 over the upper row, and the
-  base top's repair stage does not hold the north nets as the ECO does. That is the likely cause; their
-  routes have not been drawn out yet. The top was therefore not run through
-  sign-off. `runs/signoff.csv` still holds release 1.0's rows for `cde_top` and `cde_top_eco`, so their
-  record checks, and the release bars, fail until the new layout is recorded. The top ECO, flat timing,
-  the hand-off set with its SDC check for the top and for stepping B, the figure sheet and a release run of
-  the new layout remain.
+- The top ECO of the new layout is not signed off. Built on the top of `4743ddf` with the ECO scripts as
+  they stand, its final report reads setup +1.1 ps at SS, hold -6.1 ps at FF on two endpoints, and 11
+  pins on 3 nets over 90 ps at SS (worst 99.5 ps at `place19729/A`, then the C2 inputs of six gates
+  `_12952_` and others at 92.6 to 97.6 ps); the causes have not been read yet. `runs/signoff.csv` still
+  holds release 1.0's rows for `cde_top_eco`, so its record check, and the release bars, fail until the
+  new layout is recorded. Flat timing of both steppings, the hand-off set with its SDC check for the top
+  and for stepping B, the figure sheet and a release run of the new layout remain.
+- The new top passes port skew at SS by 3.6 ps (43.6 ps against 47.15), reached by the slew stage's
+  flavour swaps: the stage judges its own set of port registers (those reached through buffers alone) at
+  25 ps, and sign-off's set also takes registers behind logic, such as `egress.read_pointer[6]`, which is
+  the late end. Its data slew passes by 1.9 ps (118.1 ps at SS against 120), as in release 1.0.
 - The new slice passes by thin margins: setup at SS by 4.9 ps, reached by SLVT swaps after the slew stage,
   and its VSS drop by 0.02 points (0.98% against 1%). Its ECO passes data slew by 0.2 ps (89.8 ps at SS
   against 90) and hold at FF by 3.0 ps.
@@ -234,7 +245,7 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
   30 ps more setup uncertainty than sign-off, and the ECO's flow 10 ps more hold uncertainty. On the top
   build of `0f25cc3` a path into slice 0 read 26.2 ps worse flat than on the views. Hold into the slices
   reads +0.6 ps flat at FF on the base of release 1.0.
-- In release 1.0, the base top passes its data slew by 1.9 ps (118.1 ps at SS against 120): the repair stage routes every
+- The base top's data slew margin (see above) has the same cause as in release 1.0: the repair stage routes every
   net again after its repair, and its last misses are taken by flavour swaps after routing, not by the
   repair. The north nets lie on neighbouring M7 tracks over the upper row in the base; driving them with
   BUFx12f held FastRoute's incremental route for over an hour, and that run was stopped
