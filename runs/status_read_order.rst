@@ -316,7 +316,7 @@ while the ingress registers sit near 455 ps.
 Commit ``4743ddf`` adds to the top's slew stage flavour swaps of the tree's buffers, one step slower on the
 path of the earliest port register, until its set of port registers (reached from a port through buffers
 alone) lies within 25 ps of their mean at SS, keeping setup at SS and hold at FF at their floors. From the
-repaired database again, the stage swapped 21 buffers (13 leaves, four level-two buffers, two level-one
+repaired database again, the stage swapped 21 buffers (16 leaves, three level-two buffers, one level-one
 buffers and the tree's first buffer) to RVT and left that set from -24.9 to +27.2 ps about its mean.
 
 =============================================  =========================================================
