@@ -343,6 +343,6 @@ Top ECO
 
 ``make eco-top eco-top-views`` on the top of ``4743ddf``, with the slice ECO of the slice of ``567e76c`` and
 the ECO scripts as they stand, built the stepping-B top to GDS and views: 394 cells changed, 1.45% of the
-base's. Its own final report misses three targets: setup +1.1 ps at SS, hold -6.1 ps at FF on two
-endpoints, and 11 pins on 3 nets over the 90 ps data slew limit at SS (worst 99.5 ps at ``place19729/A``).
+base's. Its own final report misses two targets: hold -6.1 ps at FF on two endpoints, and 11 pins on 3
+nets over the 90 ps data slew limit at SS (worst 99.5 ps at ``place19729/A``); setup holds by 1.1 ps at SS.
 It was not run through sign-off, and the causes have not been read.

@@ -40,9 +40,9 @@ therefore be laid out and signed off again. So far:
   bring the port registers near their mean clock arrival), gave SIGNOFF PASS with `--record`; the
   project's checks and the scan shift simulation pass on it (`runs/status_read_order.rst`);
 - the top ECO on that top (`make eco-top eco-top-views`, `eco/eco.tcl` as it stands) is built to GDS and
-  views, but its own final report misses three targets: setup +1.1 ps at SS, hold -6.1 ps at FF on two
-  endpoints, and 11 pins on 3 nets over the 90 ps data slew limit at SS (worst 99.5 ps at
-  `place19729/A`); it has not been run through sign-off. Flat timing, the hand-off set with its SDC check
+  views, but its own final report misses two targets: hold -6.1 ps at FF on two endpoints, and 11 pins on
+  3 nets over the 90 ps data slew limit at SS (worst 99.5 ps at `place19729/A`); setup holds by 1.1 ps at
+  SS. It has not been run through sign-off. Flat timing, the hand-off set with its SDC check
   for the top and stepping B, the figure sheet and the release run of the new layout remain.
 
 ## Targets and results
@@ -213,9 +213,9 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
 - The top ECO of the new layout is not signed off. Built on the top of `4743ddf` with the ECO scripts as
-  they stand, its final report reads setup +1.1 ps at SS, hold -6.1 ps at FF on two endpoints, and 11
-  pins on 3 nets over 90 ps at SS (worst 99.5 ps at `place19729/A`, then the C2 inputs of six gates
-  `_12952_` and others at 92.6 to 97.6 ps); the causes have not been read yet. `runs/signoff.csv` still
+  they stand, its final report reads hold -6.1 ps at FF on two endpoints, 11 pins on 3 nets over 90 ps
+  at SS (worst 99.5 ps at `place19729/A`, then the C2 inputs of six gates
+  `_12952_` and others at 92.6 to 97.6 ps) and setup +1.1 ps at SS; the causes have not been read yet. `runs/signoff.csv` still
   holds release 1.0's rows for `cde_top_eco`, so its record check, and the release bars, fail until the
   new layout is recorded. Flat timing of both steppings, the hand-off set with its SDC check for the top
   and for stepping B, the figure sheet and a release run of the new layout remain.
