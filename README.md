@@ -215,7 +215,7 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 - The top ECO of the new layout is not signed off. Built on the top of `4743ddf` with the ECO scripts as
   they stand, its final report reads hold -6.1 ps at FF on two endpoints, 11 pins on 3 nets over 90 ps
   at SS (worst 99.5 ps at `place19729/A`, then C2 inputs of gates such as
-  `_12952_` and others at 92.6 to 97.6 ps) and setup +1.1 ps at SS; the causes have not been read yet. `runs/signoff.csv` still
+  `_12952_`, at 92.6 to 97.6 ps) and setup +1.1 ps at SS; the causes have not been read yet. `runs/signoff.csv` still
   holds release 1.0's rows for `cde_top_eco`, so its record check, and the release bars, fail until the
   new layout is recorded. Flat timing of both steppings, the hand-off set with its SDC check for the top
   and for stepping B, the figure sheet and a release run of the new layout remain.
