@@ -156,8 +156,8 @@ step-figures: $(addprefix step-,$(STEPS))
 # Figure sheet of base against ECO, from the sign-off runs and checks under build/
 FIGURES_RUN ?= $(shell git describe --always --dirty)
 FIGURES_OUT ?= doc/figures.rst
-# The top ECO's change counts are those of its last stage, after the register swap (eco/register_swap.tcl)
-FIGURES_REPORTS = --reports cde_top_eco=$(TOP_ECO)/reports/swap
+# The top ECO's change counts are those of its last stage, the repair on the routed database (eco/routed_repair.tcl)
+FIGURES_REPORTS = --reports cde_top_eco=$(TOP_ECO)/reports/routed_repair
 .PHONY: figures
 figures:
 	python3 scripts/figures.py --run $(FIGURES_RUN) --output $(FIGURES_OUT) $(FIGURES_REPORTS) $(FIGURES_FLAGS)

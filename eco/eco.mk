@@ -87,11 +87,29 @@ $(TOP_ECO)/routed.odb: $(TOP_ECO)/base.odb $(TOP_ECO)/routed.stamp $(SLICE_ECO_L
 	  DEF=$(TOP_ECO)/routed.def SPEF=$(TOP_ECO)/reports/routed.spef)
 
 # Registers that drive a net still over the slew limit take their SLVT flavour, counted against the base.
-$(TOP_ECO)/final.stamp: eco/register_swap.tcl $(STAGE_SCRIPTS) $(TOP_ECO_SDC) FORCE
+$(TOP_ECO)/swapped.stamp: eco/register_swap.tcl $(STAGE_SCRIPTS) $(TOP_ECO_SDC) FORCE
 	$(stamp)
-$(TOP_ECO)/final.odb: $(TOP_ECO)/routed.odb $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
+$(TOP_ECO)/swapped.odb: $(TOP_ECO)/routed.odb $(TOP_ECO)/swapped.stamp $(SLICE_ECO_LIBS)
 	$(call stage,eco/register_swap.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(ECO_SETTINGS) \
-	  REPORT_DIR=$(TOP_ECO)/reports/swap DEF=$(TOP_ECO)/final.def BASE_DB=$(TOP_ECO)/base.odb)
+	  REPORT_DIR=$(TOP_ECO)/reports/swap DEF=$(TOP_ECO)/swapped.def BASE_DB=$(TOP_ECO)/base.odb)
+
+$(TOP_ECO)/swapped_spef.stamp: eco/extract.tcl $(STAGE_SCRIPTS) $(TOP_ECO)/swapped.odb FORCE
+	$(stamp)
+$(TOP_ECO)/swapped.spef: $(TOP_ECO)/swapped.odb $(TOP_ECO)/swapped_spef.stamp $(SLICE_ECO_LIBS)
+	CORNERS=slow IN_DB=$< SDC=$(TOP_ECO_SDC) SPEF=$@ $(TOP_ECO_VIEWS) $(OPENROAD) eco/extract.tcl > $(TOP_ECO)/swapped_spef.log 2>&1 || \
+	  { tail -30 $(TOP_ECO)/swapped_spef.log; exit 1; }
+
+# Hold and slew misses that the new routes leave are repaired on the extracted routes, and only the changed nets
+# are routed again. The slew margin is small, so that only nets at the limit are taken up.
+TOP_ECO_LAST_REPAIR = CORNERS="slow typical fast" HOLD_MARGIN=4 SLEW_MARGIN=3 CHANGE_LIMIT_PCT=3
+$(TOP_ECO)/final.stamp: STAMP_SETTINGS = $(TOP_ECO_LAST_REPAIR)
+$(TOP_ECO)/final.stamp: eco/routed_repair.tcl $(STAGE_SCRIPTS) $(TOP_ECO_SDC) FORCE
+	$(stamp)
+$(TOP_ECO)/final.odb: private override THREADS := 10
+$(TOP_ECO)/final.odb: $(TOP_ECO)/swapped.odb $(TOP_ECO)/swapped.spef $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
+	$(call stage,eco/routed_repair.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(TOP_ECO_LAST_REPAIR) \
+	  IN_SPEF=$(TOP_ECO)/swapped.spef REPORT_DIR=$(TOP_ECO)/reports/routed_repair DEF=$(TOP_ECO)/final.def \
+	  BASE_DB=$(TOP_ECO)/base.odb)
 
 $(TOP_ECO)/spef.stamp: eco/extract.tcl $(STAGE_SCRIPTS) $(TOP_ECO)/final.odb FORCE
 	$(stamp)
