@@ -16,6 +16,9 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set block [ord::get_db_block]
 
+# Fillers go first: an instance removed after the estimate below leaves it inconsistent (EST-0104).
+remove_fillers
+
 # Parasitics of the input database, extracted in a session of their own. Nets that the repair makes or changes
 # are estimated from placement, and the extracted parasitics are read over the estimate.
 set ::clock_tree_built 1
@@ -129,7 +132,6 @@ foreach inst [$block getInsts] {
 
 # Repair
 # The slew margin here is small, so that only the nets over the limit and those just under it are taken up.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20 -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
