@@ -85,6 +85,7 @@ timing_summary $report_dir routed $corners
 # Held parts, as in eco.tcl: the clock nets and the tree's buffers and inverters, and the nets to north pins
 # with their cells, whose routes cross the upper row of slices on M7
 set held {}
+set held_nets {}
 set die_top [[$block getDieArea] yMax]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -92,6 +93,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lappend held $net
+  dict set held_nets [$net getName] 1
   foreach iterm [$net getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
       lappend held [$iterm getInst]
@@ -103,6 +105,7 @@ foreach net [$block getNets] {
     continue
   }
   lappend held $net
+  dict set held_nets [$net getName] 1
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -135,6 +138,71 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20 -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+
+# Nets that repair_design leaves over the limit
+# repair_design judges a net by its own reading of the parasitics. On the ECO top of 4743ddf it left
+# cfg_wdata[13], a SLVT INVx8 driving loads 65 um away, at 90.4 ps on its far loads at SS. A net still over
+# the limit gets a buffer halfway between its driver and its farthest load, and the loads beyond half that
+# distance move to it. Held nets are left alone.
+proc pin_xy {pin} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set split 0
+foreach corner $corners {
+  report_check_types -max_slew -violators -scenes $corner -no_line_splits > $report_dir/left_slew_$corner.rpt
+  set file [open $report_dir/left_slew_$corner.rpt]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name limit]} {
+      continue
+    }
+    # A pin already mended by a buffer for another of its net's pins is read again.
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [dict exists $held_nets [[sta::sta_to_db_net $net] getName]]} {
+      continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set far -1.0
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      if {abs($x - $dx) + abs($y - $dy) > $far} {
+        set far [expr {abs($x - $dx) + abs($y - $dy)}]
+        set fx $x
+        set fy $y
+      }
+    }
+    set moved {}
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      if {abs($x - $dx) + abs($y - $dy) > $far / 2} {
+        lappend moved $load
+      }
+    }
+    set location [list [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
+    puts [format "Net %s at %.1f ps at %s: %d of %d loads to a buffer at %.1f %.1f um" [get_full_name $net] \
+      [get_property $pin slew_max] $corner [llength $moved] [llength $loads] {*}$location]
+    # A driver may be a held cell on a north net. Only this net's loads move, so the hold is lifted meanwhile.
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $moved -location $location \
+      -buffer_name left_slew_buffer_$split -net_name left_slew_net_$split
+    foreach object $held {
+      $object setDoNotTouch 1
+    }
+    incr split
+  }
+}
+puts "Buffers on nets that repair_design left over the limit: $split"
 timing_summary $report_dir repaired $corners
 
 # Legalization with unchanged cells locked, as in eco.tcl
