@@ -99,13 +99,14 @@ $(TOP_ECO)/swapped.spef: $(TOP_ECO)/swapped.odb $(TOP_ECO)/swapped_spef.stamp $(
 	CORNERS=slow IN_DB=$< SDC=$(TOP_ECO_SDC) SPEF=$@ $(TOP_ECO_VIEWS) $(OPENROAD) eco/extract.tcl > $(TOP_ECO)/swapped_spef.log 2>&1 || \
 	  { tail -30 $(TOP_ECO)/swapped_spef.log; exit 1; }
 
-# Hold and slew misses that the new routes leave are repaired on the extracted routes, and only the changed nets
-# are routed again. The slew margin is small, so that only nets at the limit are taken up.
-TOP_ECO_LAST_REPAIR = CORNERS="slow typical fast" HOLD_MARGIN=4 SLEW_MARGIN=3 CHANGE_LIMIT_PCT=3
+# Hold and slew misses that the new routes leave are repaired on the extracted routes, and the design is routed
+# again. The margins allow for the new route, and the slew margin is small, so that only nets near the limit
+# are taken up. Nothing runs beside this stage's router, which takes 14 threads.
+TOP_ECO_LAST_REPAIR = CORNERS="slow typical fast" HOLD_MARGIN=6 SLEW_MARGIN=5 CHANGE_LIMIT_PCT=3
 $(TOP_ECO)/final.stamp: STAMP_SETTINGS = $(TOP_ECO_LAST_REPAIR)
 $(TOP_ECO)/final.stamp: eco/routed_repair.tcl $(STAGE_SCRIPTS) $(TOP_ECO_SDC) FORCE
 	$(stamp)
-$(TOP_ECO)/final.odb: private override THREADS := 10
+$(TOP_ECO)/final.odb: private override THREADS := 14
 $(TOP_ECO)/final.odb: $(TOP_ECO)/swapped.odb $(TOP_ECO)/swapped.spef $(TOP_ECO)/final.stamp $(SLICE_ECO_LIBS)
 	$(call stage,eco/routed_repair.tcl,$<,$@,$(TOP_ECO_SDC),$(TOP_ECO_VIEWS) $(TOP_ECO_LAST_REPAIR) \
 	  IN_SPEF=$(TOP_ECO)/swapped.spef REPORT_DIR=$(TOP_ECO)/reports/routed_repair DEF=$(TOP_ECO)/final.def \

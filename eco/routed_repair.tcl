@@ -1,15 +1,14 @@
-# Stepping B at the top, after register_swap.tcl: hold and slew repair on the routed ECO database, with only the
-# changed nets routed again
+# Stepping B at the top, after register_swap.tcl: hold and slew repair on the routed ECO database, then a new
+# detailed route
 
 # eco.tcl repairs hold and slew on the base's parasitics and then routes every signal net again, and the new
 # routes move both. On the ECO top of 4743ddf it met hold at FF by 4.2 ps before routing and missed it by 6.1
 # ps after, on config_registers.ctick[0] and [1] into slice 5 against the flow's 20 ps at the slice clock pins,
 # and three nets read 90.4 to 99.5 ps at SS against 90: a slice output 50 um from its load (st_data[49]), a
 # BUFx6f SLVT driving 23 loads, and a SLVT inverter 65 um from its far loads (cfg_wdata[13]). None of those
-# drivers has a faster flavour to take. Here the same repairs run on the extracted routes, the new and resized
-# cells are legalized with every other cell locked, and only the nets whose pins changed lose their wires. The
-# session reads the routes as written and extracts nothing before the database is written, since extraction
-# drops the router's patches and the router would then take up every net again.
+# drivers has a faster flavour to take. Here the same repairs run on the extracted routes with margins that
+# allow for a new route, the new cells are legalized with every other cell locked, and the design is routed
+# again; the last slew misses then take SLVT drivers, which move no wire.
 
 source flow/scripts/setup.tcl
 set report_dir $::env(REPORT_DIR)
@@ -224,11 +223,10 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# Changed nets lose their wires. Every other net keeps its routes, patches included.
+# Held nets must come through the repair unchanged.
 set after [net_signatures $block]
-foreach name [dict keys $before] {
-  if {[dict exists $after $name] && [dict get $before $name] ne [dict get $after $name] \
-      && [lsearch -exact $held [$block findNet $name]] >= 0} {
+foreach name [dict keys $held_nets] {
+  if {[dict get $before $name] ne [dict get $after $name]} {
     error "held net $name changed"
   }
 }
@@ -240,9 +238,15 @@ dict for {name pins} $after {
 }
 puts "Nets changed by the repair: [llength $changed]"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+
+# Routing again
+# With the other nets' wires kept and only the changed nets' wires destroyed (95 nets on the ECO top of
+# 4743ddf), the detailed router still took 46 and 51 minutes over its first two passes, stood at about 1,025
+# violations (M1 and M2 spacing) from its second pass on, and stopped in its third with DRT-1231, a pin
+# without an access point on a net that the repair had not touched. So every signal net loses its wires and
+# is routed from its guides, which FastRoute changed only for the changed nets, as in eco.tcl.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -268,9 +272,115 @@ if {$unrouted} {
   error "$unrouted nets have no wires after the repair"
 }
 
-# The database is written before the extraction below.
+# The database is written before the extraction below, which drops the router's patches from this session.
 write_db $::env(OUT_DB)
-write_def $::env(DEF)
+
+# Timing on the new routes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/routed.spef
+# The fillers came after the first estimate, so the estimate is made again before any cell is swapped.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $report_dir/routed.spef
+}
+timing_summary $report_dir new_route $corners
+
+# Setup on the new routes, as in eco.tcl: threshold-voltage swaps only, which keep each cell's footprint and
+# pins. The resizer swaps a cell only with FastRoute open, and any change of its other than a swap of flavour
+# is taken back. The tree's cells are held.
+set swaps {}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_slack [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack max $corner}]]
+  if {$setup_slack >= 0} {
+    break
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin 2 -sequence vt_swap -match_cell_footprint -max_passes 10000 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq $master} {
+      continue
+    }
+    if {[regsub {_(L|R|SL)$} [dict get $masters $name] {}] eq [regsub {_(L|R|SL)$} $master {}]} {
+      dict set swaps $name $master
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    }
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $report_dir/routed.spef
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+puts "Cells swapped to another flavour for setup after routing: [dict size $swaps]"
+
+# Slew misses after routing
+# A driver of a net over the limit takes the SLVT flavour of its size, whose layout differs only in its implant,
+# so that no wire moves; registers too, as in register_swap.tcl. Clock gates keep their cells.
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach corner $corners {
+    report_check_types -max_slew -violators -scenes $corner -no_line_splits > $report_dir/swap_slew_${corner}_$round.rpt
+    set file [open $report_dir/swap_slew_${corner}_$round.rpt]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          set cell [get_cells -of_objects $driver]
+          dict set drivers [get_full_name $cell] $cell
+        }
+      }
+    }
+    close $file
+  }
+  set swapped 0
+  foreach cell [dict values $drivers] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> stem]} {
+      puts "No swap for $name ($master)"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */${stem}_SL] 0]
+    dict set swaps $name ${stem}_SL
+    puts "Swapped $name from $master to ${stem}_SL"
+    incr swapped
+  }
+  if {!$swapped} {
+    break
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $report_dir/routed.spef
+  }
+}
+puts "Cells swapped to another flavour after routing, for setup and slew: [dict size $swaps]"
+timing_summary $report_dir final $corners
+
+# The swaps are written into a copy of the database read from the written file.
+set written [odb::dbDatabase_create]
+odb::read_db $written $::env(OUT_DB)
+set written_block [[$written getChip] getBlock]
+dict for {name master} $swaps {
+  [$written_block findInst $name] swapMaster [$written findMaster $master]
+}
+odb::write_db $written $::env(OUT_DB)
+odb::write_def $written_block $::env(DEF)
 write_verilog -remove_cells {FILLER* TAPCELL*} [file rootname $::env(OUT_DB)].v
 write_verilog [file rootname $::env(OUT_DB)]_physical.v
 
@@ -291,7 +401,7 @@ foreach inst [[[$base getChip] getBlock] getInsts] {
 }
 set kinds {added {} resized {} moved {} removed {}}
 set present {}
-foreach inst [$block getInsts] {
+foreach inst [$written_block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master]} {
     continue
@@ -324,7 +434,7 @@ foreach kind {added resized moved removed} {
 puts $report [format "Changed  %5d, %.2f%% of the base cells" $changes [expr {100.0 * $changes / $base_count}]]
 foreach kind {added resized moved removed} {
   foreach name [lsort -dictionary [dict get $kinds $kind]] {
-    set inst [$block findInst $name]
+    set inst [$written_block findInst $name]
     puts $report "$kind $name [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]"
   }
 }
@@ -334,12 +444,3 @@ set change_limit [expr {int($::env(CHANGE_LIMIT_PCT) * $base_count / 100.0)}]
 if {$changes > $change_limit} {
   error "the ECO changed $changes cells, over the limit of $change_limit"
 }
-
-# Timing on the new routes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $report_dir/final.spef
-}
-timing_summary $report_dir final $corners
