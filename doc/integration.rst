@@ -72,7 +72,8 @@ database against 10 ps of hold uncertainty and 90 ps of data slew. It keeps the 
 places and connections, the macros, ports, pin positions, outline and function of stepping A, adds
 no flop, and may change at most 3% of the instances of each level. Its detailed route lays every
 signal net again, the clock nets included, and gives the clock nets that come nearest the clock-pin
-slew limit double spacing, so the clock wires and the clock latencies differ from stepping A's. Sign-off proves its final netlists equivalent to those of stepping A. The
+slew limit double spacing, so the clock wires and the clock latencies differ from stepping A's. At the
+top, a last hold and slew repair on the extracted routes follows, and the top is routed once more. Sign-off proves its final netlists equivalent to those of stepping A. The
 two steppings therefore have the same abstract outline, pins and supply straps, and either fits the
 same place in the chip floorplan.
 

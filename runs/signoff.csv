@@ -110,24 +110,26 @@ cde_top_eco,bench_cycles,5512
 cde_top_eco,bench_drain_beat_pct,100
 cde_top_eco,bench_latency_cycles,16
 cde_top_eco,bench_move_publish_cycles,18
+cde_top_eco,bench_status_order_replies,44
+cde_top_eco,bench_status_order_timed_beats,104
 cde_top_eco,bench_status_reads_dropped,20
 cde_top_eco,bench_status_replies_kept,12
 cde_top_eco,bench_stream_publish_cycles,19
 cde_top_eco,bench_workload_cycles,5029
 cde_top_eco,bench_workload_end_ns,5003.7
 cde_top_eco,bench_workload_start_ns,256.3
-cde_top_eco,cell_area_um2,3882.32
-cde_top_eco,cells_changed,591
+cde_top_eco,cell_area_um2,3917.24
+cde_top_eco,cells_changed,564
 cde_top_eco,core_area_um2,136618
 cde_top_eco,die_area_um2,138317
 cde_top_eco,excepted_endpoints,380
 cde_top_eco,exceptions,16
-cde_top_eco,hold_slack_ns,0.000856
+cde_top_eco,hold_slack_ns,0.004253
 cde_top_eco,max_delays_ns,14.143
 cde_top_eco,multicycles,19
 cde_top_eco,period_ns,0.943
-cde_top_eco,power_mw,370.784
-cde_top_eco,setup_slack_ns,0.021799
-cde_top_eco,synth_cells,26743
-cde_top_eco,timed_endpoints,19676
-cde_top_eco,wire_length_um,501366
+cde_top_eco,power_mw,371.243
+cde_top_eco,setup_slack_ns,0.02782
+cde_top_eco,synth_cells,27206
+cde_top_eco,timed_endpoints,19804
+cde_top_eco,wire_length_um,505475

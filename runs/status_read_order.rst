@@ -336,7 +336,11 @@ Cells                                          12,928 synthesized, 27,206 in the
 =============================================  =========================================================
 
 ``scripts/checks/run.sh cde_top`` (seven checks) and the scan shift simulation (27 chains) passed again on
-this layout. Flat timing of the base was not run.
+this layout. ``scripts/flat_timing/run.sh base`` on this top and the slice of ``567e76c`` passed at every
+corner and mode: setup at SS +6.5 ps inside the slices, +49.7 slice to top, +23.6 top to slice, +86.1
+inside the top; hold at FF +4.0 ps inside the slices, +23.6 slice to top, +12.9 top to slice, +6.6 inside
+the top; ports -46.8 ps at SS on 8 endpoints, reported and not judged. ``scripts/checks/faults.sh`` caught
+each check on its bad input, none missed.
 
 Top ECO
 -------
@@ -345,4 +349,77 @@ Top ECO
 the ECO scripts as they stand, built the stepping-B top to GDS and views: 394 cells changed, 1.45% of the
 base's. Its own final report misses two targets: hold -6.1 ps at FF on two endpoints, and 11 pins on 3
 nets over the 90 ps data slew limit at SS (worst 99.5 ps at ``place19729/A``); setup holds by 1.1 ps at SS.
-It was not run through sign-off, and the causes have not been read.
+Read on its final database with the ECO's flow constraints:
+
+- Hold: the two endpoints are ``slice[5].core/ctick[0]`` and ``[1]``, from ``config_registers.ctick[0]``
+  and ``[1]`` through three base repeaters, at -6.1 and -1.8 ps at FF against the flow's 20 ps at the slice
+  clock pins (+3.9 and +8.2 ps against sign-off's 10). The repair had met them by 4.2 ps before the ECO's
+  new route.
+- Slew: ``st_data[49]``, a slice output 50 um from its one load with 18.0 fF of wire, 99.5 ps at SS;
+  ``net20298``, a BUFx6f SLVT on 23 loads and 24 fF, 90.8 to 97.6 ps at its far C2 pins; and
+  ``cfg_wdata[13]``, an INVx8 SLVT 65 um from three of its four loads on a route that dips 14 um south,
+  90.4 ps. The ECO's flavour swaps after routing leave all three, since neither a macro pin nor an SLVT
+  cell has a faster flavour.
+
+Last repair on the routed top ECO
+---------------------------------
+
+A stage after the register swap, ``eco/routed_repair.tcl``, repairs on the extracted routes of the
+register swap's database (``swapped.odb``): ``repair_design`` at a small slew margin, ``repair_timing
+-hold``, then a buffer halfway to the farthest load for any net still over the limit.
+
+- The first try (hold margin 4 ps, slew margin 3%) met both in its own reading before routing, apart from
+  ``cfg_wdata[13]``, which ``repair_design`` left at 90.4 ps: 31 buffers on 29 nets and 16 hold buffers.
+  It was stopped in the detailed route, and the stage took the halfway buffer for such nets.
+- The second try kept every wire but those of the 95 changed nets. The router's first two passes took 46
+  and 51 minutes at 10 threads (a full route of the ECO top takes 87 minutes over all its passes), left
+  1,563 and then 1,025 violations, nearly all M1 and M2 spacing, and its third pass stopped with
+  ``[ERROR DRT-1231] Pin time_of_day_sync.time_of_day\[30\]$_SDFF_PN0_/SE does not have access point``,
+  on a net that the repair had not touched.
+- The third try routes every signal net from its guides, as ``eco/eco.tcl`` does, at 14 threads; its
+  repair takes 6 ps of hold margin and 5% of slew margin, and after routing, flavour swaps take setup
+  misses (as in ``eco/eco.tcl``) and slew misses (as in ``eco/register_swap.tcl``). Its repair added 56
+  buffers on 54 nets, 94 hold buffers and the halfway buffer on ``cfg_wdata[13]``, and read, before
+  routing, setup +1.1 ps at SS and hold +6.0 ps at FF with no pin over the slew limit.
+
+After the third try's detailed route (0 violations after five passes, 74 minutes at 14 threads), its own
+reading on the extracted routes, with the flow's constraints of stepping B:
+
+==================================  ==========================  ==========================
+Figure                              Routed again                After five flavour swaps
+==================================  ==========================  ==========================
+Setup WNS at SS / TT / FF           +6.6 / +161.9 / +238.6 ps   +6.6 / +161.9 / +238.6 ps
+Hold WNS at SS / TT / FF            +11.8 / +7.8 / +3.7 ps      +11.8 / +7.8 / +3.7 ps
+Pins over 90 ps at SS               8, worst 94.9 ps            0
+==================================  ==========================  ==========================
+
+The swaps took four repeaters and one register (``merge.column[2].data[30]``, SDFHx1) to SLVT; no setup
+swap was needed. The ECO then changed 551 cells of the base's 27,206 (509 added, 42 resized), 2.03%.
+
+Top ECO of ``55f55d1``
+----------------------
+
+=============================================  =========================================================
+Check                                          Result
+=============================================  =========================================================
+``signoff run signoff/cde_top_eco.toml``       SIGNOFF PASS, 30 checks (``--record``): setup +27.8 /
+                                               +163.4 / +237.6 ps and hold +11.8 / +7.8 / +4.3 ps at
+                                               SS / TT / FF; data slew worst 89.8 ps at SS
+                                               (``place17959/A``); port skew 43.6 ps at SS; clock-pin
+                                               slew 48.3 ps at TT; 564 cells changed by its count (509
+                                               added, 42 resized, 13 moved); IR 1.16% VDD, 0.90% VSS
+``scripts/checks/run.sh cde_top_eco``          7 of 7 pass: hold buffers 8.38% of cell area, SLVT 12.3%,
+                                               no data pin over 90 ps at SS (worst 89.8 ps at
+                                               ``place17959/A``), worst clock pin 71.2 ps at SS
+``scripts/flat_timing/run.sh eco``             passes at every corner and mode: setup at SS +4.3 ps inside
+                                               the slices, +13.3 into them, +53.8 out of them, +86.6
+                                               inside the top; hold at FF +3.0, +9.3, +19.1 and +4.3 ps;
+                                               ports -45.3 ps at SS, reported and not judged
+``make handoff``                               both levels of both steppings written; each of the eight
+                                               hand-off SDC files equals its mode file read alone
+=============================================  =========================================================
+
+The first ``--record`` run of this top ECO stopped power, IR drop and levels with an error: the
+configuration reads the slice ECO's report from ``build/signoff/cde_slice_eco``, and its recorded run had
+been written to another folder. With that folder in place, the run was made again.
+

@@ -16,9 +16,9 @@ merges their output onto egress with a sequence number for each channel.
 `final.odb`). Six slices stand in two rows facing the routed spine, and the rulers on the north edge mark
 the egress, ingress and time-of-day pins, with their spans in microns.*
 
-**Status at this landing: the RTL has changed since release 1.0. The slice, the slice ECO and the top of
-the new RTL are signed off; the top ECO of the new layout misses its targets, and the release run of the
-new RTL is not done.** Release 1.0, at
+**Status at this landing: the RTL has changed since release 1.0. The slice, the top and both ECOs of the
+new RTL are laid out; `signoff run --record` gave SIGNOFF PASS on all four, and the project's checks, flat timing of both
+steppings and the hand-off SDC check pass; the release run of the new layout is not done.** Release 1.0, at
 commit `e7c029e`, is the last release: one `make signoff` from an empty build folder that gave SIGNOFF PASS
 with the release bars on `cde_slice`, `cde_top`, `cde_slice_eco` and `cde_top_eco`
 (`runs/release_1_0.rst`). Its layout was built from the RTL before commit `0da2fd9`, and the rows of the
@@ -39,11 +39,15 @@ therefore be laid out and signed off again. So far:
   round the upper row) and the slew stage of `4743ddf` (21 clock tree buffers one flavour slower, which
   bring the port registers near their mean clock arrival), gave SIGNOFF PASS with `--record`; the
   project's checks and the scan shift simulation pass on it (`runs/status_read_order.rst`);
-- the top ECO on that top (`make eco-top eco-top-views`, `eco/eco.tcl` as it stands) is built to GDS and
-  views, but its own final report misses two targets: hold -6.1 ps at FF on two endpoints, and 11 pins on
-  3 nets over the 90 ps data slew limit at SS (worst 99.5 ps at `place19729/A`); setup holds by 1.1 ps at
-  SS. It has not been run through sign-off. Flat timing, the hand-off set with its SDC check
-  for the top and stepping B, the figure sheet and the release run of the new layout remain.
+- the top ECO on that top (`make eco-top eco-top-views`) takes a last stage, `eco/routed_repair.tcl`,
+  which repairs the hold and slew misses that the ECO's new route leaves, on the extracted routes, and
+  routes the design again: 551 cells changed, 2.03% of the base's. Its `signoff run --record` gave
+  SIGNOFF PASS (30 checks), with its figures in `runs/signoff.csv`; the project's checks pass on it (seven of seven), and flat timing of both steppings
+  passes at every corner and mode;
+- `make handoff` wrote both levels of both steppings, and each of the eight hand-off SDC files equals its
+  mode file read alone on the final layout (`scripts/checks/handoff_sdc.sh`).
+
+The release run of the new layout (`make signoff`, with the release bars) and the figure sheet remain.
 
 ## Targets and results
 
@@ -65,6 +69,11 @@ before `0da2fd9`; the runs listed after it made the same figures first and are k
 - **Slice ECO on slice `567e76c`:** `make eco-slice eco-slice-views` with the `eco/eco.tcl` of `ccab126`,
   the script as it stands, then `signoff run signoff/cde_slice_eco.toml --record` (SIGNOFF PASS) and
   `scripts/checks/run.sh cde_slice_eco`.
+- **Top ECO `55f55d1`:** `make eco-top eco-top-views` on the top `4743ddf` with the views of the slice ECO
+  on slice `567e76c`: `eco/eco.tcl` (10 threads) and `eco/register_swap.tcl` as in release 1.0, then the
+  last repair `eco/routed_repair.tcl` of `55f55d1` (14 threads); then `signoff run
+  signoff/cde_top_eco.toml --record`, `scripts/checks/run.sh cde_top_eco` and `bash
+  scripts/flat_timing/run.sh eco` (`runs/status_read_order.rst`).
 - **Release 1.0, run `e7c029e`:** `make signoff` in an empty build folder, begun on `044038f` and resumed on
   `e7c029e` (`runs/release_1_0.rst`): the slice, the top, the slice ECO and the top ECO to GDS and views
   with the flow and ECO scripts of the builds below, the hand-off set, `signoff run --release` on the four
@@ -89,8 +98,9 @@ before `0da2fd9`; the runs listed after it made the same figures first and are k
   `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF PASS), `make checks-top-eco` and
   `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The `eco/eco.tcl` of `ccab126`, run on the
   slice in a folder of its own, gives the slice ECO's DEF and netlists byte for byte.
-- **Hand-off:** release 1.0's `make handoff` wrote both levels of both steppings to
-  `build/handoff/`, with `SHA256SUMS`.
+- **Hand-off:** `make handoff` on the slice `567e76c`, the top `4743ddf`, the slice ECO and the top ECO
+  `55f55d1` wrote both levels of both steppings to `build/handoff/`, with `SHA256SUMS`, and checked each
+  hand-off SDC against its mode file read alone (eight of eight pass).
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
   (`runs/signoff_release.rst`). Rows that name it were not rerun since: the cell counts of the whole.
 
@@ -134,17 +144,17 @@ figure that includes it is an estimate.
 | Top cells | about 14,000 | 12,928 synthesized, 27,206 in the final layout | top `4743ddf`, sign-off `synth_cells` and `placed_cells` |
 | Total cells, six slices | about 222,000 as placed | 207,779 synthesized, 228,486 placed, 267,819 routed | full build `d6796e5` |
 | Top power | none set | 371.1 mW at TT | top `4743ddf`, sign-off |
-| Flat timing, setup | WNS at least 0 | at SS inside slices +15.6 ps, slice to top +49.1, top to slice +20.9, inside the top +146.8; ports -55.8 (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | release 1.0, `scripts/flat_timing/run.sh base` |
-| Flat timing, hold | WNS at least 0 | at FF inside slices +5.4 ps, slice to top +16.8, top to slice +0.6, inside the top +2.0; SS and TT pass | release 1.0, `scripts/flat_timing/run.sh base` |
+| Flat timing, setup | WNS at least 0 | at SS inside slices +6.5 ps, slice to top +49.7, top to slice +23.6, inside the top +86.1; ports -46.8 on 8 endpoints (reported, not judged, since the mean register arrival takes in the slices' registers); TT and FF pass | top `4743ddf` on slice `567e76c`, `scripts/flat_timing/run.sh base` |
+| Flat timing, hold | WNS at least 0 | at FF inside slices +4.0 ps, slice to top +23.6, top to slice +12.9, inside the top +6.6; SS and TT pass | top `4743ddf` on slice `567e76c`, `scripts/flat_timing/run.sh base` |
 | Channels between slices | at most 12 um | 11.66 um between every pair of columns | top `4743ddf`, `channels` |
 | Top hold buffers, SLVT share | within 10% of cell area; at most 35% | 8.26%, 12.1% | top `4743ddf`, `hold_buffers`, `slvt_share` |
-| Top ECO setup at SS | WNS at least 0 | +21.8 ps at SS, +159.4 at TT, +230.2 at FF in functional mode | release 1.0, top ECO sign-off (SIGNOFF PASS); `runs/cde_top_eco.rst` |
-| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +6.2 / +0.9 ps at SS / TT / FF | release 1.0, top ECO sign-off |
-| Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.9 ps at SS (`place17720/A`), 84.1 ps at TT and 82.2 ps at FF (`eg_data[124]`) | release 1.0, top ECO sign-off and `data_slew` |
-| Top ECO clock slew and skew | as the base | 63.3 ps worst at a tree pin at SS, 37.3 ps at clock pins at TT; port registers at most 31.7 ps from the mean at SS | release 1.0, top ECO sign-off and `clock_slew` |
-| Top ECO changes | at most 3% of instances, no new flops | 591 by sign-off's count (489 added, 72 resized, 30 moved, the 30 among the resized ones), 561 distinct cells and 2.10% of 26,743; frozen, equivalence and goals pass; hold buffers 7.25%, SLVT 5.5% | release 1.0, top ECO sign-off, `hold_buffers` and `slvt_share` |
-| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged); macros pass; 1.16% VDD, 0.90% VSS | release 1.0, top ECO sign-off |
-| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +2.0 ps inside the slices, +16.1 into them, +72.1 out of them, +115.4 inside the top; hold at FF +3.8 ps inside the slices, +6.9 into them, +11.9 out of them, +0.9 inside the top; ports -52.0 ps at SS, reported and not judged | release 1.0, `scripts/flat_timing/run.sh eco` |
+| Top ECO setup at SS | WNS at least 0 | +27.8 ps at SS, +163.4 at TT, +237.6 at FF in functional mode | top ECO `55f55d1`, sign-off (SIGNOFF PASS); `runs/status_read_order.rst` |
+| Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +7.8 / +4.3 ps at SS / TT / FF | top ECO `55f55d1`, sign-off |
+| Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.8 ps at SS (`place17959/A`), 84.5 ps at TT and 84.8 ps at FF (`_12946_/A2`) | top ECO `55f55d1`, sign-off and `data_slew` |
+| Top ECO clock slew and skew | as the base | 71.2 ps worst at a tree pin at SS, 48.3 ps at clock pins at TT; port registers at most 43.6 ps from the mean at SS (`egress.read_pointer[6]`), 34.9 at TT, 30.4 at FF | top ECO `55f55d1`, sign-off and `clock_slew` |
+| Top ECO changes | at most 3% of instances, no new flops | 564 by sign-off's count (509 added, 42 resized, 13 moved), 551 and 2.03% of 27,206 by the ECO's; frozen, equivalence and goals pass; hold buffers 8.38%, SLVT 12.3% | top ECO `55f55d1`, sign-off, `hold_buffers` and `slvt_share` |
+| Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged; 284,186 markers in the 18 rules that stock blocks break too, not judged); macros pass; 1.16% VDD, 0.90% VSS; 371.2 mW at TT | top ECO `55f55d1`, sign-off |
+| Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +4.3 ps inside the slices, +13.3 into them, +53.8 out of them, +86.6 inside the top; hold at FF +3.0 ps inside the slices, +9.3 into them, +19.1 out of them, +4.3 inside the top; ports -45.3 ps at SS, reported and not judged | top ECO of `55f55d1` on the slice ECO of slice `567e76c`, `scripts/flat_timing/run.sh eco` |
 
 ## Layout of the repository
 
@@ -212,13 +222,14 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
-- The top ECO of the new layout is not signed off. Built on the top of `4743ddf` with the ECO scripts as
-  they stand, its final report reads hold -6.1 ps at FF on two endpoints, 11 pins on 3 nets over 90 ps
-  at SS (worst 99.5 ps at `place19729/A`, then C2 inputs of gates such as
-  `_12952_`, at 92.6 to 97.6 ps) and setup +1.1 ps at SS; the causes have not been read yet. `runs/signoff.csv` still
-  holds release 1.0's rows for `cde_top_eco`, so its record check, and the release bars, fail until the
-  new layout is recorded. Flat timing of both steppings, the hand-off set with its SDC check for the top
-  and for stepping B, the figure sheet and a release run of the new layout remain.
+- The release run of the new layout has not been made: `make signoff` with the release bars on the four
+  configurations, which also writes the figure sheet. Until then the release bars have not been applied
+  to the new layout, and `doc/figures.rst` is release 1.0's.
+- The top ECO's last repair routes every signal net again, so its own misses could come back in another
+  place on a later route; on `55f55d1` it met hold at FF by 3.7 ps in its own reading (20 ps of guard at
+  the slice clock pins) and left no pin over 90 ps, after flavour swaps of five drivers. At sign-off its
+  data slew passes by 0.2 ps at SS (89.8 ps at `place17959/A`), hold at FF by 4.3 ps, flat hold at FF by
+  3.0 ps inside the slices, and port skew at SS by 3.6 ps, as in the base.
 - The new top passes port skew at SS by 3.6 ps (43.6 ps against 47.15), reached by the slew stage's
   flavour swaps: the stage judges its own set of port registers (those reached through buffers alone) at
   25 ps, and sign-off's set also takes registers behind logic, such as `egress.read_pointer[6]`, which is
@@ -227,7 +238,6 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
   and its VSS drop by 0.02 points (0.98% against 1%). Its ECO passes data slew by 0.2 ps (89.8 ps at SS
   against 90) and hold at FF by 3.0 ps.
 - The order of the dropped-read counter (0x0411) against a read one beat away has no directed test.
-- The figure sheet `doc/figures.rst` is release 1.0's.
 - A release run from an empty folder takes about seven hours on this machine, one after another: the
   slice about two hours, the top two, the top ECO one and three quarters with nothing beside its router,
   the top ECO's sign-off one and a third. It outlasts a working window and has to be resumed in the same
