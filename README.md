@@ -47,7 +47,14 @@ therefore be laid out and signed off again. So far:
 - `make handoff` wrote both levels of both steppings, and each of the eight hand-off SDC files equals its
   mode file read alone on the final layout (`scripts/checks/handoff_sdc.sh`).
 
-The release run of the new layout (`make signoff`, with the release bars) and the figure sheet remain.
+The release run of the new layout (`make signoff`, with the release bars) was begun on `1129753` in the
+build folder of these layouts, which make kept since their inputs had not changed, and stopped at the end of
+this landing. Eight of its 17 steps passed: `signoff run --release` on `cde_slice` and `cde_slice_eco`
+(SIGNOFF PASS each), the project's checks on the slice, the top and the slice ECO and on their bad
+inputs, the scan shift simulation of the slice and the four-state simulation. Sign-off with the release
+bars on `cde_top` and `cde_top_eco`, the checks of the top ECO, flat timing, the top's scan shift, the
+hand-off step and the figure sheet remain; each step keeps its verdict, so that make resumes the run in
+the same folder.
 
 ## Targets and results
 
@@ -222,9 +229,8 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
-- The release run of the new layout has not been made: `make signoff` with the release bars on the four
-  configurations, which also writes the figure sheet. Until then the release bars have not been applied
-  to the new layout, and `doc/figures.rst` is release 1.0's.
+- The release run of the new layout is not finished (see the status above): the release bars have been
+  applied to the slice and the slice ECO only, and `doc/figures.rst` is release 1.0's.
 - The top ECO's last repair routes every signal net again, so its own misses could come back in another
   place on a later route; on `55f55d1` it met hold at FF by 3.7 ps in its own reading (20 ps of guard at
   the slice clock pins) and left no pin over 90 ps, after flavour swaps of five drivers. At sign-off its
