@@ -396,3 +396,12 @@ and taps, without the SRAMs or slices.
      -
      - 0 router violations
      - 5,625.9
+   * - ``release_1_1.rst``, ``make signoff`` begun on 1129753 and resumed on 26bd8f1, on the kept layouts of the mended RTL (slice 567e76c, top 4743ddf, slice ECO, top ECO 55f55d1): release 1.1
+     - slice and top
+     - SIGNOFF PASS with the release bars on the slice, the top, the slice ECO and the top ECO, 16 of 16 steps passed; figures of the slice here, of the top +26.5 setup and +6.6 hold, of the top ECO +27.8 and +4.3
+     - +4.9
+     - 0
+     - +4.0
+     -
+     - 0 router violations
+     - 5,626.2

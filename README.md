@@ -16,51 +16,40 @@ merges their output onto egress with a sequence number for each channel.
 `final.odb`). Six slices stand in two rows facing the routed spine, and the rulers on the north edge mark
 the egress, ingress and time-of-day pins, with their spans in microns.*
 
-**Status at this landing: the RTL has changed since release 1.0. The slice, the top and both ECOs of the
-new RTL are laid out; `signoff run --record` gave SIGNOFF PASS on all four, and the project's checks, flat timing of both
-steppings and the hand-off SDC check pass; the release run of the new layout is not done.** Release 1.0, at
-commit `e7c029e`, is the last release: one `make signoff` from an empty build folder that gave SIGNOFF PASS
-with the release bars on `cde_slice`, `cde_top`, `cde_slice_eco` and `cde_top_eco`
-(`runs/release_1_0.rst`). Its layout was built from the RTL before commit `0da2fd9`, and the rows of the
-table below that name release 1.0 describe that layout.
+**Status at this landing: release 1.1 is signed off.** It is the layout of the RTL of commit `0da2fd9`,
+which makes two status reads keep ingress order and writes each hand-off SDC from its mode file alone:
+the slice of `567e76c`, the top of `4743ddf`, the slice ECO on that slice and the top ECO of `55f55d1`.
+Its release run, `make signoff` begun on `1129753` and resumed on `26bd8f1` in the build folder of
+these layouts, gave SIGNOFF PASS with the release bars on `cde_slice`, `cde_top`, `cde_slice_eco` and
+`cde_top_eco`, and passed all 16 of its steps: the project's checks on the four layouts and on their bad inputs, the scan shift and
+four-state simulations, flat timing of both steppings, the hand-off set with its SDC check, and the figure
+sheet (`runs/release_1_1.rst`). Release 1.0, at commit `e7c029e`, was built from the RTL before `0da2fd9`
+(`runs/release_1_0.rst`).
 
-Commit `0da2fd9` makes two status reads keep ingress order, which the RTL of release 1.0 broke. A read of a
-slice's updates-accepted counter one cycle after an update returned the count without it, and a read of an
-interval register returned the value of a configuration write accepted one cycle after the read. It also
-writes each hand-off SDC from its mode file alone; before, the flow's own multicycles and slice-pin
-uncertainties reached the delivered files. `+test=status` now opens with directed reads that fail on the
-old RTL and pass on the new one (`runs/status_read_order.rst`). Both levels and both steppings must
-therefore be laid out and signed off again. So far:
+Before `0da2fd9`, a read of a slice's updates-accepted counter one cycle after an update returned the
+count without it, and a read of an interval register returned the value of a configuration write
+accepted one cycle after the read; the flow's own multicycles and slice-pin uncertainties reached the
+delivered SDC files. `+test=status` now opens with directed reads that fail on the old RTL and pass on
+the new one, and the hand-off step checks each written SDC against its mode file read alone
+(`runs/status_read_order.rst`).
 
-- the slice of `567e76c` and its ECO gave SIGNOFF PASS, with their figures in `runs/signoff.csv`; the
-  project's checks pass on both, and the scan shift simulation on the slice;
-- the top of the new RTL, built on the views of that slice with the repair stage of `cec0fbf` (the nets to
-  north pins held through the repair, and straight guides for the four north nets that CUGR had taken
-  round the upper row) and the slew stage of `4743ddf` (21 clock tree buffers one flavour slower, which
-  bring the port registers near their mean clock arrival), gave SIGNOFF PASS with `--record`; the
-  project's checks and the scan shift simulation pass on it (`runs/status_read_order.rst`);
-- the top ECO on that top (`make eco-top eco-top-views`) takes a last stage, `eco/routed_repair.tcl`,
-  which repairs the hold and slew misses that the ECO's new route leaves, on the extracted routes, and
-  routes the design again: 551 cells changed, 2.03% of the base's. Its `signoff run --record` gave
-  SIGNOFF PASS (30 checks), with its figures in `runs/signoff.csv`; the project's checks pass on it (seven of seven), and flat timing of both steppings
-  passes at every corner and mode;
-- `make handoff` wrote both levels of both steppings, and each of the eight hand-off SDC files equals its
-  mode file read alone on the final layout (`scripts/checks/handoff_sdc.sh`).
-
-The release run of the new layout (`make signoff`, with the release bars) was begun on `1129753` in the
-build folder of these layouts, which make kept since their inputs had not changed, and stopped at the end of
-this landing. Eight of its 17 steps passed: `signoff run --release` on `cde_slice` and `cde_slice_eco`
-(SIGNOFF PASS each), the project's checks on the slice, the top and the slice ECO and on their bad
-inputs, the scan shift simulation of the slice and the four-state simulation. Sign-off with the release
-bars on `cde_top` and `cde_top_eco`, the checks of the top ECO, flat timing, the top's scan shift, the
-hand-off step and the figure sheet remain; each step keeps its verdict, so that make resumes the run in
-the same folder.
+The layouts of release 1.1 were built stage by stage on the commits named below, in one build folder, and
+make kept each finished stage, since its inputs' content had not changed; the release run then built the
+hand-off set and ran every check. They have not been rebuilt from an empty folder.
 
 ## Targets and results
 
-Figures name the run that made them. Rows that name release 1.0 come from its release run, on the RTL
-before `0da2fd9`; the runs listed after it made the same figures first and are kept as their records.
+Figures name the run that made them. The rows of the table below come from the runs of the layouts of
+release 1.1, named by the commit of each layout; the release run of release 1.1 repeated every sign-off
+figure of the four `--record` runs to the last digit, and every check and flat timing figure. Release 1.0
+and the runs listed after it describe the layout of the RTL before `0da2fd9`, and are kept as records.
 
+- **Release 1.1, run `26bd8f1`:** `make signoff` with the release bars, begun on `1129753` and resumed on
+  `26bd8f1` in the build folder of the four layouts below, which make kept (`runs/release_1_1.rst`):
+  `signoff run --release` on the four configurations (SIGNOFF PASS each), the project's checks on the
+  four layouts and on their bad inputs, the scan shift simulations of both levels, the four-state
+  simulation, flat timing of both steppings, the hand-off set with its SDC check (eight of eight pass),
+  and the figure sheet.
 - **Slice `567e76c`:** the slice of the RTL of `0da2fd9`, built from synthesis at 8 threads through the
   repair stage, then the slew stage of `c7d568d` (register clock pins over 65 ps at SS are buffered) and
   the swap stage of `567e76c` (each SRAM's clock lead brought into 40 to 60 ps by the flavour of its clock
@@ -81,6 +70,10 @@ before `0da2fd9`; the runs listed after it made the same figures first and are k
   last repair `eco/routed_repair.tcl` of `55f55d1` (14 threads); then `signoff run
   signoff/cde_top_eco.toml --record`, `scripts/checks/run.sh cde_top_eco` and `bash
   scripts/flat_timing/run.sh eco` (`runs/status_read_order.rst`).
+- **Hand-off:** `make handoff` on the slice `567e76c`, the top `4743ddf`, the slice ECO and the top ECO
+  `55f55d1`, last in the release run of release 1.1, wrote both levels of both steppings to
+  `build/handoff/`, with `SHA256SUMS`, and checked each hand-off SDC against its mode file read alone
+  (eight of eight pass).
 - **Release 1.0, run `e7c029e`:** `make signoff` in an empty build folder, begun on `044038f` and resumed on
   `e7c029e` (`runs/release_1_0.rst`): the slice, the top, the slice ECO and the top ECO to GDS and views
   with the flow and ECO scripts of the builds below, the hand-off set, `signoff run --release` on the four
@@ -105,15 +98,12 @@ before `0da2fd9`; the runs listed after it made the same figures first and are k
   `signoff run signoff/cde_top_eco.toml --record` (SIGNOFF PASS), `make checks-top-eco` and
   `bash scripts/flat_timing/run.sh eco` (`runs/cde_top_eco.rst`). The `eco/eco.tcl` of `ccab126`, run on the
   slice in a folder of its own, gives the slice ECO's DEF and netlists byte for byte.
-- **Hand-off:** `make handoff` on the slice `567e76c`, the top `4743ddf`, the slice ECO and the top ECO
-  `55f55d1` wrote both levels of both steppings to `build/handoff/`, with `SHA256SUMS`, and checked each
-  hand-off SDC against its mode file read alone (eight of eight pass).
 - **Full build `d6796e5`:** every level built from an empty folder, then `make signoff`
   (`runs/signoff_release.rst`). Rows that name it were not rerun since: the cell counts of the whole.
 
 The figure sheet `doc/figures.rst` was generated by `scripts/figures.py` from the sign-off runs and checks
-of release 1.0, and has not been written for the new layout. The function rows come from `make function`,
-run again by the landing checks. The SRAM has a typical-only Liberty view with a 10% derate, so every
+of the release run of release 1.1. The function rows come from `make function`, run again by the landing
+checks. The SRAM has a typical-only Liberty view with a 10% derate, so every
 figure that includes it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -158,7 +148,7 @@ figure that includes it is an estimate.
 | Top ECO setup at SS | WNS at least 0 | +27.8 ps at SS, +163.4 at TT, +237.6 at FF in functional mode | top ECO `55f55d1`, sign-off (SIGNOFF PASS); `runs/status_read_order.rst` |
 | Top ECO hold, 10 ps uncertainty | WNS at least 0 at every corner | +11.8 / +7.8 / +4.3 ps at SS / TT / FF | top ECO `55f55d1`, sign-off |
 | Top ECO data slew | 90 ps | 0 pins over at every corner; worst 89.8 ps at SS (`place17959/A`), 84.5 ps at TT and 84.8 ps at FF (`_12946_/A2`) | top ECO `55f55d1`, sign-off and `data_slew` |
-| Top ECO clock slew and skew | as the base | 71.2 ps worst at a tree pin at SS, 48.3 ps at clock pins at TT; port registers at most 43.6 ps from the mean at SS (`egress.read_pointer[6]`), 34.9 at TT, 30.4 at FF | top ECO `55f55d1`, sign-off and `clock_slew` |
+| Top ECO clock slew and skew | as the base | 72.0 ps worst at a tree pin at FF (71.2 at SS), 48.3 ps at clock pins at TT; port registers at most 43.6 ps from the mean at SS (`egress.read_pointer[6]`), 34.9 at TT, 30.4 at FF | top ECO `55f55d1`, sign-off and `clock_slew` |
 | Top ECO changes | at most 3% of instances, no new flops | 564 by sign-off's count (509 added, 42 resized, 13 moved), 551 and 2.03% of 27,206 by the ECO's; frozen, equivalence and goals pass; hold buffers 8.38%, SLVT 12.3% | top ECO `55f55d1`, sign-off, `hold_buffers` and `slvt_share` |
 | Top ECO routing, DRC, LVS, macros, IR | clean; 2% per rail | routing, LVS and DRC pass (287 of 1,431 windows judged; 284,186 markers in the 18 rules that stock blocks break too, not judged); macros pass; 1.16% VDD, 0.90% VSS; 371.2 mW at TT | top ECO `55f55d1`, sign-off |
 | Flat timing of stepping B | WNS at least 0 at every corner and mode | passes at every corner and mode: setup at SS +4.3 ps inside the slices, +13.3 into them, +53.8 out of them, +86.6 inside the top; hold at FF +3.0 ps inside the slices, +9.3 into them, +19.1 out of them, +4.3 inside the top; ports -45.3 ps at SS, reported and not judged | top ECO of `55f55d1` on the slice ECO of slice `567e76c`, `scripts/flat_timing/run.sh eco` |
@@ -211,6 +201,17 @@ on the placed slice and the synthesized top, and the scan shift simulation of th
 
 ## Closed
 
+Release 1.1 closes two status reads out of ingress order and the hand-off SDC (`runs/release_1_1.rst`,
+`runs/status_read_order.rst`):
+
+- a read of a slice's updates-accepted counter one cycle after an update now counts it, and a read of an
+  interval register no longer returns a configuration write accepted after it; directed reads at the head
+  of `+test=status` fail on the RTL before `0da2fd9` and pass on it;
+- each hand-off SDC of both levels and steppings is written from its mode file alone, and the hand-off
+  step checks it against that file read alone on the final layout;
+- both levels of both steppings laid out again from the mended RTL, with SIGNOFF PASS under the release
+  bars on all four, and the project's checks, flat timing, scan shift and hand-off set passing.
+
 Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/release_1_0.rst`):
 
 - the ingress-to-egress latency of 16 cycles by the usual count, with or without a channel move (review
@@ -229,8 +230,8 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
-- The release run of the new layout is not finished (see the status above): the release bars have been
-  applied to the slice and the slice ECO only, and `doc/figures.rst` is release 1.0's.
+- The layouts of release 1.1 were built stage by stage, with make keeping finished stages, and have not
+  been rebuilt from an empty folder (see the status above).
 - The top ECO's last repair routes every signal net again, so its own misses could come back in another
   place on a later route; on `55f55d1` it met hold at FF by 3.7 ps in its own reading (20 ps of guard at
   the slice clock pins) and left no pin over 90 ps, after flavour swaps of five drivers. At sign-off its
