@@ -118,3 +118,14 @@ FF (71.2 at SS).
 The layout picture ``doc/images/cde_top_final.png`` was drawn again from the top's ``final.odb`` of this
 folder with ``flow/scripts/layout_image.tcl``, as ``make images`` draws it; the other pictures of
 ``make images`` are records of earlier builds and were not drawn again.
+
+Slice from an empty folder
+--------------------------
+
+To see that the committed files alone give the signed-off slice, ``make slice-final slice-views`` was run
+on a clean clone of ``26bd8f1`` in an empty build folder, from 02:06 to 04:17 on 30 December, beside the
+landing checks for about half an hour. Every stage's database, from synthesis through the final stage,
+equals the release folder's byte for byte, as do ``final.def``, ``final.v``, the abstract and the three
+Liberty views. ``final.spef`` differs only in its ``*DATE`` line, and ``final.gds`` only in the time
+stamps of its library and of its 216 structures; every other GDS record is the same. The top and both
+ECOs were not rebuilt this way.

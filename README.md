@@ -35,7 +35,8 @@ the new one, and the hand-off step checks each written SDC against its mode file
 
 The layouts of release 1.1 were built stage by stage on the commits named below, in one build folder, and
 make kept each finished stage, since its inputs' content had not changed; the release run then built the
-hand-off set and ran every check. They have not been rebuilt from an empty folder.
+hand-off set and ran every check. The slice, rebuilt from an empty folder on `26bd8f1`, came out byte
+for byte the same but for time stamps; the top and both ECOs have not been rebuilt from an empty folder.
 
 ## Targets and results
 
@@ -230,8 +231,9 @@ Release 1.0 closes the base design and the stepping-B ECO of both levels (`runs/
 
 `signoff/pending` is empty. These items remain open, or pass only by a thin margin.
 
-- The layouts of release 1.1 were built stage by stage, with make keeping finished stages, and have not
-  been rebuilt from an empty folder (see the status above).
+- The top and both ECOs of release 1.1 were built stage by stage, with make keeping finished stages, and
+  have not been rebuilt from an empty folder; the slice has, and repeats byte for byte but for time
+  stamps (see the status above).
 - The top ECO's last repair routes every signal net again, so its own misses could come back in another
   place on a later route; on `55f55d1` it met hold at FF by 3.7 ps in its own reading (20 ps of guard at
   the slice clock pins) and left no pin over 90 ps, after flavour swaps of five drivers. At sign-off its
